@@ -73,7 +73,14 @@ $(eval $(call later_stage,repair,scan_stitch,repair,4_2_stitch.odb,4_3_repair.od
 $(eval $(call later_stage,detail_place,repair,detail_place,4_3_repair.odb,4_4_dpl.odb))
 $(eval $(call later_stage,cts,detail_place,cts,4_4_dpl.odb,5_1_cts.odb))
 $(eval $(call later_stage,global_route,cts,global_route,5_1_cts.odb,5_2_grt.odb))
-$(eval $(call later_stage,detail_route,global_route,detail_route,5_2_grt.odb,5_3_route.odb))
+
+# Detailed routing is most of the run time, so it gets more threads than the
+# other stages, again fixed so that it repeats.
+ROUTE_THREADS := 12
+detail_route: global_route
+	@$(STAGE) detail_route $(DB)/5_3_route.odb $(DB)/5_2_grt.odb flow/detail_route.tcl $(COMMON) \
+	  -- env IN_ODB=$(DB)/5_2_grt.odb OUT_ODB=$(DB)/5_3_route.odb REPORT_DIR=$(REPORTS) \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
 
 FINAL := $(FLOW)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -103,7 +110,28 @@ gds: finish
 	      -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FINAL)/floro_vsu.gds \
 	      -rd tech_file=$(FINAL)/floro_vsu.lyt -r $(FLOW_HOME)/util/def2stream.py'
 
+# The picture is rendered at the script's size and scaled down to 800 pixels.
 final: gds
+	@$(STAGE) picture $(REPORTS)/floro_vsu_routed.png $(FINAL)/floro_vsu.def flow/picture.py \
+	  -- sh -c 'python3 flow/picture.py $(PLATFORM_DIR) $(FINAL)/floro_vsu.def $(REPORTS)/floro_vsu_routed.png && \
+	    convert $(REPORTS)/floro_vsu_routed.png -resize 800x $(REPORTS)/floro_vsu_routed.png'
+
+# hand-off views
+# The base revision signs off at 980 ps, so the views are written at that period.
+# Each Liberty model comes from a session of its own corner.
+VIEWS := $(FLOW)/views
+VIEW_INPUTS := $(FINAL)/floro_vsu.odb $(FINAL)/floro_vsu.spef $(FINAL)/floro_vsu.v $(FINAL)/floro_vsu.gds
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	@$(STAGE) views $(VIEWS)/floro_vsu_ff.lib $(VIEW_INPUTS) flow/views.tcl flow/views_corner.tcl $(COMMON) \
+	  -- sh -c 'export IN_ODB=$(FINAL)/floro_vsu.odb IN_SPEF=$(FINAL)/floro_vsu.spef IN_VERILOG=$(FINAL)/floro_vsu.v \
+	      IN_GDS=$(FINAL)/floro_vsu.gds VIEWS_DIR=$(VIEWS) VSU_CLK_PERIOD_PS=980 && \
+	    VSU_MODE=func $(OPENROAD) flow/views.tcl && \
+	    VSU_MODE=shift $(OPENROAD) flow/views.tcl && \
+	    VIEW_CORNER=ss $(OPENROAD) flow/views_corner.tcl && \
+	    VIEW_CORNER=tt $(OPENROAD) flow/views_corner.tcl && \
+	    VIEW_CORNER=ff $(OPENROAD) flow/views_corner.tcl'
 
 clock-report: finish
 	$(OPENROAD) scripts/clock_report.tcl

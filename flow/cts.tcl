@@ -5,8 +5,6 @@ set block [ord::get_db_block]
 set slow_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ss|slow|wc}] 0]
 set fast_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ff|fast|bc}] 0]
 set report_file $::env(REPORT_DIR)/cts.rpt
-set clock_buffer BUFx12_ASAP7_75t_SL
-set root_buffer BUFx16f_ASAP7_75t_SL
 
 proc slvt_pct {} {
   set cells 0
@@ -56,7 +54,106 @@ if {[llength $sram_pins] != 20} {
   utl::error FLW 940 "expected 20 SRAM clock pins, found [llength $sram_pins]"
 }
 
+# clock gate splitting
+# A gate that clocks a few hundred registers gets a four-level tree of its own
+# below it, which sets the insertion delay of the whole clock. Gates with more
+# than max_gate_sinks registers are split by location into clones that share
+# the gate's enable and test enable, each placed at the middle of its registers.
+set max_gate_sinks 40
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+set split_gates 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_sinks $sinks $max_gate_sinks]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  incr split_gates
+  set master [$gate getMaster]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$gate getName]_split$index"
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_split$index"]
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  # original gate moves to its own group
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $groups 0] {
+    lassign $sink iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+}
+
+# gate flavour
+# The gates sit in every clock path below the root, so they take the SLVT
+# flavour of the clock buffers, at twice the drive of the synthesized gate.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # tree
+# SLVT buffers take about 40 ps off an LVT tree of this size. They count in the
+# Vt mix like any other cell.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set root_buffer BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
@@ -127,8 +224,10 @@ foreach iterm $sram_pins {
 
 # root nets
 # Nets that feed only clock buffers carry the whole tree, so they get double
-# width and double spacing against coupling and resistance.
-create_ndr -name clock_root -width {*2} -spacing {*2}
+# spacing against coupling. Double width is left out because the wide wires
+# meet the default vias in L shapes, which break the rect-only rule on M4 and
+# M5 and never clear in detailed routing.
+create_ndr -name clock_root -spacing {*2}
 set root_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
@@ -176,6 +275,7 @@ puts $report "sram_clock_pins"
 foreach line $sram_report {
   puts $report "  $line"
 }
+puts $report "clock_gates_split $split_gates clones $clones"
 puts $report "root_nets_with_ndr [llength $root_nets]"
 puts $report "\nbefore repair"
 report_timing_at 980 $report

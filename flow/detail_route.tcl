@@ -26,9 +26,11 @@ set ::clock_tree_built 1
 set ::env(VSU_CLK_PERIOD_PS) 940
 read_constraints
 
+set_routing_layers -signal M2-M7 -clock M4-M7
 file delete $drc_file
-detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 \
-  -drc_report_iter_step 10 -verbose 1
+# The router stops after 30 passes, so that markers it cannot clear are left to
+# the count below and to sign-off instead of running to the default 64.
+detailed_route -output_drc $drc_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
 
 # markers left by the router
 set violations 0
@@ -52,6 +54,7 @@ foreach net [$block getNets] {
 # The database is written before extraction, which drops the router's patches.
 write_db $::env(OUT_ODB)
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(OUT_ODB)].spef
 write_spef $spef

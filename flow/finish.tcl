@@ -24,9 +24,10 @@ proc report_timing_at {period channel spef} {
 }
 
 # fill
-# Plain fillers only. The decap cells carry M1 shapes that can break spacing to
+# Plain fillers only, in both flavours, since the filler must match the implant
+# of its neighbours. The decap cells carry M1 shapes that can break spacing to
 # wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_final.rpt
 
 # supplies
@@ -55,6 +56,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/floro_vsu.v
 
 # final timing
 set ::clock_tree_built 1
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $final_dir/floro_vsu.spef
 write_spef $spef
@@ -78,26 +80,3 @@ puts $report "runtime_s [expr {[clock seconds] - $start}]"
 close $report
 report_checks -path_delay max -scenes $slow_scene -group_path_count 5 -fields {fanout capacitance slew} >> $report_file
 report_checks -path_delay min -scenes $fast_scene -group_path_count 3 -fields {fanout capacitance slew} >> $report_file
-
-# layout picture
-# The display controls work only inside the GUI, so the picture is taken in a
-# hidden GUI session.
-set ::env(QT_QPA_PLATFORM) offscreen
-set image $::env(REPORT_DIR)/floro_vsu_routed.png
-file delete $image
-gui::show [list apply {{image} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Shape Types/Routing/*" visible true
-  gui::set_display_controls "Shape Types/Pins" visible true
-  gui::fit
-  save_image -width 800 $image
-}} $image] false
-if {![file exists $image]} {
-  utl::error FLW 972 "no layout picture written"
-}

@@ -68,9 +68,10 @@ puts $route_log
 set final_overflow [overflow $route_log]
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_grt.rpt
 
-# The ASAP7 technology file has no antenna rules and the library no diode, so
-# antennas are neither repaired nor checked here. The checker still walks every
-# wire, which took over half an hour on this block.
+# antennas
+# Neither checked nor repaired here, since the ASAP7 technology LEF has no
+# antenna rules and the library no diode. The checker still turns every global
+# route into temporary wires, which took over half an hour on this block.
 
 estimate_parasitics -global_routing
 set report [open $report_file a]
