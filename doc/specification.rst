@@ -222,7 +222,7 @@ shift 10 ns     10 ns     1         1       scan ports have 4.0 ns each way
 Clock gating and scan
 ---------------------
 
-Clock gates are inferred at synthesis (ICGx1 cells) on register groups with a common enable, and their test enable is driven by scan_en. The RTL therefore writes plain enabled registers.
+Clock gates are inferred at synthesis (ICGx1 cells) on register groups with a common enable, and their test enable is driven by scan_en. The RTL therefore writes plain enabled registers. Flat synthesis gives one gate to each enable, and the largest gates clock up to 321 registers across the interpolators. Ahead of the clock tree, every gate with more than 40 registers is split by location into clones that share its enable and test enable, each placed at the middle of its registers, and every gate becomes an SLVT ICGx2 cell. This took 85 gates to 278 and shortened the deepest gated branch, which sets the insertion delay of the whole tree.
 
 Scan is full. Synthesis maps flops to DFFHQN cells, since DFFHQx4 has no scan twin and is not used. After the floorplan a script swaps each DFFHQN for an SDFH cell, and after global placement it stitches sixteen chains in placement order. Chains 0 to 14 are on clk and balanced within one flop, 1,021 or 1,022 flops each. Chain 15 holds the pclk domain. SDFH has only a QN output, so every stage inverts and a pattern alternates polarity along the chain. scan_out is tied low in the RTL until stitching.
 
@@ -271,7 +271,7 @@ Signals route on M1 to M7. M8 and M9 carry power.
 Clock tree and Vt mix
 ---------------------
 
-The clock enters at the southwest corner, the corner farthest from the lanes, so insertion delay and skew come straight out of the bank-to-lane paths. The tree is built by the stock builder from the pin, which balances the gated branches against the free ones. A trunk of its own would leave gated branches unbalanced (84 ps of skew with 72 gates on ASAP7) and add about 60 ps over its 141 um. Clock wire is estimated on M5, and the root nets get a double-width, double-spacing rule. The SRAM clock pins are taken off the net for the build and hung on the register tree afterwards, so that the macros are not clocked early on a tree of their own.
+The clock enters at the southwest corner, the corner farthest from the lanes, so insertion delay and skew come straight out of the bank-to-lane paths. The tree is built by the stock builder from the pin, which balances the gated branches against the free ones. A trunk of its own would leave gated branches unbalanced (84 ps of skew with 72 gates on ASAP7) and add about 60 ps over its 141 um. Clock wire is estimated on M5, and the root nets get a double-spacing rule. Double width is not used, because the wide wires met the default vias in L shapes that detailed routing could not clear. The SRAM clock pins are taken off the net for the build and hung on the register tree afterwards, so that the macros are not clocked early on a tree of their own.
 
 =============== ====== ======= ======
 item            limit  planned margin

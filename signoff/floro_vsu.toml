@@ -1,6 +1,10 @@
 include = ["signoff/floro_vsu.limits.toml", "signoff/floro_vsu_bumps.toml"]
 design = "design.json"
 
+# The block is flat at about 120,000 cells, so every tool gets three times its
+# usual time.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/floro_vsu/base/1_2_yosys.v"
 odb = "build/flow/final/floro_vsu.odb"
