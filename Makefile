@@ -147,8 +147,9 @@ early:
 floorplan-check: detail_place
 	IN_ODB=$(DB)/4_4_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+SCAN_ODB ?= $(DB)/4_4_dpl.odb
 scan-sim: detail_place
-	scripts/scan_shift_sim
+	scripts/scan_shift_sim --odb $(SCAN_ODB)
 
 # supply feed points for the IR check, written into the sign-off configuration
 bump-sources: pdn
@@ -167,8 +168,10 @@ utilization:
 # the whole sign-off run on the final layout, then the project's own checks
 signoff: final
 	env -u VSU_CLK_PERIOD_PS signoff run signoff/floro_vsu.toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock-report four-state scan-sim floorplan-check
+	$(MAKE) --no-print-directory clock-report four-state floorplan-check
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL)/floro_vsu.odb
 	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(FINAL)/floro_vsu.odb
+	$(MAKE) --no-print-directory views
 
 # testbench, coverage and mutants on the RTL
 function:
