@@ -1,17 +1,21 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from the flow's own reports with ideal clocks before the tree. WNS and TNS are in ps at 980 ps, with the 940 ps figures behind the slash. Hold is not judged before the clock tree; after it the worst hold slack at FF is given. The first-tree rows use propagated clocks.
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from the flow's own reports with ideal clocks before the tree. WNS and TNS are in ps at 980 ps, with the 940 ps figures behind the slash. Hold is not judged before the clock tree; after it the worst hold slack at FF is given. The rows from a clock tree on use propagated clocks, and the detailed-route row uses extracted parasitics.
 
-=================== ========== ============== ========== ====== ======== ===== ========= ==============
-run                 stage      WNS 980 / 940  TNS 940    hold   overflow DRC   cells     cell area um2
-=================== ========== ============== ========== ====== ======== ===== ========= ==============
-first synthesis     synthesis  n/a            n/a        n/a    n/a      n/a   102,981   13,547
-trial placement     global pl. n/a / -85.1    -3,859.7   n/a    n/a      n/a   n/a       14,870
-trial placement     repair     +37.4 / -2.6   -2.6       n/a    n/a      n/a   105,422   14,956
-trial placement     detail pl. +37.2 / -2.8   -6.6       n/a    n/a      n/a   n/a       n/a
-first clock tree    tree       +4.2 / -35.8   -314.4     -72.1  n/a      n/a   n/a       n/a
-first clock tree    global rt. -24.6 / -64.6  -6,807.9   -68.5  0        n/a   n/a       n/a
-=================== ========== ============== ========== ====== ======== ===== ========= ==============
+=================== ========== ============== ========== ======== ====== ======== ===== =========
+run                 stage      WNS 980 / 940  TNS 940    fail 940 hold   overflow DRC   cells
+=================== ========== ============== ========== ======== ====== ======== ===== =========
+first synthesis     synthesis  n/a            n/a        n/a      n/a    n/a      n/a   102,981
+trial placement     global pl. n/a / -85.1    -3,859.7   n/r      n/a    n/a      n/a   n/a
+trial placement     repair     +37.4 / -2.6   -2.6       n/r      n/a    n/a      n/a   105,422
+trial placement     detail pl. +37.2 / -2.8   -6.6       6        n/a    n/a      n/a   n/a
+first clock tree    tree       +4.2 / -35.8   -314.4     n/r      -72.1  n/a      n/a   n/a
+first clock tree    global rt. -24.6 / -64.6  -6,807.9   n/r      -68.5  0        n/a   n/a
+second pass         detail pl. +39.0 / -1.0   -2.1       3        n/a    n/a      n/a   103,761
+second clock tree   tree       +28.6 / -11.4  -33.3      14       -13.6  n/a      n/a   n/a
+second pass         global rt. +4.8 / -35.2   -323.9     52       +7.8   0        n/a   n/a
+second pass         detail rt. +14.7 / -25.3  -49.5      8        +2.0   n/a      0     n/a
+=================== ========== ============== ========== ======== ====== ======== ===== =========
 
-Cell counts exclude tap cells. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst`` and ``clock_tree_trial.rst``.
+Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst`` and ``routing_first.rst``.
