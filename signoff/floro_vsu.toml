@@ -12,7 +12,7 @@ gds = "build/flow/final/floro_vsu.gds"
 
 # power of the random-offset workload over its measured window
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 
