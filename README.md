@@ -18,7 +18,7 @@ The design is **not signed off**. The whole flow now runs from the RTL to a rout
 | conflict-free latency | at most 18 cycles | 17 on RTL and the synthesized netlist | `signoff --only bench,gatesim`, test=latency |
 | gate-level simulation of the final netlist | signoff | pass, 14 of 14 items | whole `signoff` run, not finished |
 | equivalence, crossings, structure, LVS, grid, placement | signoff | pass on the final layout | whole `signoff` run, not finished |
-| timing in every mode and corner, power and IR, DRC | signoff | not finished when this pass ended | |
+| timing in every mode and corner, power and IR, DRC | signoff | not finished when this pass ended (power and IR stopped on a configuration error, since corrected) | |
 | four-state reset simulation | no unknown control output after reset | pass, 1,987 clk cycles (RTL) | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100% (RTL) | `make function` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function` |
@@ -37,7 +37,7 @@ The RTL is frozen as it stands at commit dae00a8 and is unchanged since. The rou
 ## Open items
 
 - Clock insertion delay misses 350 ps. After splitting the large clock gates and making every gate SLVT, the registers' sinks span about 384 to 448 ps and the lane-1 offset SRAM, hung on a leaf 42 um away, is at 481 ps (SS with OCV, estimated). What remains is the buffered trunk from the southwest pin to the middle of the core (about 110 ps) and the stacked top and gate trees. The clock report on the final layout was started at the end of this pass and is not recorded.
-- The whole `signoff` run on the final layout had passed lock, design, bench, size, coverage, structure, placement, equivalence, mutants, gatesim, grid, crossings, rtl and LVS when this pass ended. Timing in both modes at SS, TT and FF, power, IR drop, DRC and the record check had not finished, so `runs/signoff.csv` is not written yet.
+- The whole `signoff` run on the final layout had passed lock, design, bench, size, coverage, structure, placement, equivalence, mutants, gatesim, grid, crossings, rtl and LVS when this pass ended. Timing in both modes at SS, TT and FF, DRC and the record check had not finished, so `runs/signoff.csv` is not written yet. Power and IR drop stopped with a configuration error (the workload run must be named with its seed, `test=workload,seed=1`); the configuration is corrected, and the two checks have not yet run with it.
 - The tree stage inserted 13,971 hold buffers with its 10 ps hold margin. A smaller margin should be tried before the next full pass.
 - The own scripts (scan shift, Vt mix, utilization, clock report) have not yet run on the final database, and the hand-off views (`make views`) have been written only on a trial database.
 - Eight endpoints fail 940 ps after routing by up to 25.3 ps, for the ECO revision.
