@@ -59,6 +59,45 @@ set ::env(VSU_CLK_PERIOD_PS) 940
 read_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# test control nets
+# Case analysis holds test_mode and the scan enable constant, and repair_design
+# passes over such nets, so the port buffers on the west edge drive them across
+# the core alone. Each net gets a repeater halfway to the middle of its loads,
+# and both port buffers get the repeater's drive.
+set block [ord::get_db_block]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach name {test_mode scan_en} {
+  set net [$block findNet ${name}_buffered]
+  set port_buffer [$block findInst ${name}_buffer]
+  if {$net eq "NULL" || $port_buffer eq "NULL"} {
+    utl::error FLW 952 "${name}_buffered or ${name}_buffer not found"
+  }
+  $port_buffer swapMaster $repeater_master
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  lassign [$port_buffer getLocation] port_x port_y
+  set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
+  set far [odb::dbNet_create $block ${name}_far]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $far
+  $repeater setLocation [expr {($port_x + $sum_x / [llength $loads]) / 2}] [expr {($port_y + $sum_y / [llength $loads]) / 2}]
+  $repeater setPlacementStatus PLACED
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10

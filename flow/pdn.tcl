@@ -10,15 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails on M1 and M2, a fine mesh on M5 and M6, and M8 and M9 straps of 1.6 um for
 # the supply, fed from the bumps above. M6 and M8 both run east-west, so sparse M7
-# straps join them.
+# straps join them. The first VSS bumps stand 50 um in from the south edge, and
+# with one strap of each net every 10.8 um the VSS drop there was 3.4%, so M8 and
+# M9 carry one of each every 5.4 um (M8 is at most 2 um wide).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.400 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.400 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
