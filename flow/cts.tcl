@@ -55,11 +55,12 @@ if {[llength $sram_pins] != 20} {
 }
 
 # clock gate splitting
-# A gate that clocks a few hundred registers gets a four-level tree of its own
-# below it, which sets the insertion delay of the whole clock. Gates with more
-# than max_gate_sinks registers are split by location into clones that share
-# the gate's enable and test enable, each placed at the middle of its registers.
-set max_gate_sinks 40
+# Each gate drives its registers directly, as a leaf of the tree, so gates with
+# more than max_gate_sinks registers are split by location into clones that
+# share the gate's enable and test enable, each placed at the middle of its
+# registers. A gate with a tree of its own below it stacks that tree on the
+# top tree, which set the insertion delay of the second tree.
+set max_gate_sinks 16
 
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
@@ -139,9 +140,9 @@ foreach gate $gates {
 }
 
 # gate flavour
-# The gates sit in every clock path below the root, so they take the SLVT
-# flavour of the clock buffers, at twice the drive of the synthesized gate.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+# The gates sit in every gated clock path as its leaf driver, so they take the
+# SLVT flavour of the clock buffers at the largest drive.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
@@ -154,7 +155,9 @@ detailed_placement
 # Vt mix like any other cell.
 set clock_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
+# Only the port nets get a tree, so the gates' output nets are left to the
+# gates and the gates are balanced as sinks against the register leaves.
+clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer -clk_nets {clk pclk} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 proc driver {net} {
@@ -185,7 +188,11 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# sram clock pins onto the register tree
+# sram clock pins
+# An SRAM clock pin loads a net as much as fifty flops, so each SRAM gets a
+# buffer of its own beside the pin. It hangs on the parent of the nearest
+# register leaf, which puts the SRAM one buffer below the parent, like the
+# registers of that leaf.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]] || ![below_root $net clk]} {
@@ -204,7 +211,9 @@ foreach net [$block getNets] {
 if {[llength $leaves] == 0} {
   utl::error FLW 941 "no leaf net of the clk tree drives a register"
 }
+set sram_buffer [[ord::get_db] findMaster $clock_buffer]
 set sram_report {}
+set index 0
 foreach iterm $sram_pins {
   lassign [center [$iterm getBBox]] x y
   set best ""
@@ -217,9 +226,26 @@ foreach iterm $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  lappend sram_report [format "%s %s %.1f" [[$iterm getInst] getName] [$best getName] \
+  set parent [[[driver $best] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # beside the pin, outside the macro
+  set macro [[$iterm getInst] getBBox]
+  if {$x <= ([$macro xMin] + [$macro xMax]) / 2} {
+    set buffer_x [expr {[$macro xMin] - 2 * [$block getDbUnitsPerMicron]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + [$block getDbUnitsPerMicron]}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_report [format "%s %s %s %.1f" [[$iterm getInst] getName] [$buffer getName] [$parent getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr index
 }
 
 # root nets
@@ -286,8 +312,13 @@ close $report
 # The fakeram inputs need their hold at every corner, and routing still moves
 # hold by a few picoseconds, so hold is repaired with a margin.
 set ::env(VSU_CLK_PERIOD_PS) 940
+
 read_constraints
 estimate_parasitics -placement
+
+# The clones load their gates' enable nets.
+repair_design -slew_margin 10 -cap_margin 10
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 
