@@ -102,13 +102,18 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# stream of the DEF in folder $(1)
+define stream
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(1)/floro_vsu.lyt --lef-files $(STREAM_LEFS) --reference-dir $(1) && \
+GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=floro_vsu -rd in_def=$(1)/floro_vsu.def \
+  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(1)/floro_vsu.gds \
+  -rd tech_file=$(1)/floro_vsu.lyt -r $(FLOW_HOME)/util/def2stream.py
+endef
+
 gds: finish
 	@$(STAGE) gds $(FINAL)/floro_vsu.gds $(FINAL)/floro_vsu.def \
-	  -- sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	      --output $(FINAL)/floro_vsu.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL) && \
-	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=floro_vsu -rd in_def=$(FINAL)/floro_vsu.def \
-	      -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FINAL)/floro_vsu.gds \
-	      -rd tech_file=$(FINAL)/floro_vsu.lyt -r $(FLOW_HOME)/util/def2stream.py'
+	  -- sh -c '$(call stream,$(FINAL))'
 
 # The picture is rendered at the script's size and scaled down to 800 pixels.
 final: gds
@@ -116,22 +121,46 @@ final: gds
 	  -- sh -c 'python3 flow/picture.py $(PLATFORM_DIR) $(FINAL)/floro_vsu.def $(REPORTS)/floro_vsu_routed.png && \
 	    convert $(REPORTS)/floro_vsu_routed.png -resize 800x $(REPORTS)/floro_vsu_routed.png'
 
-# hand-off views
-# The base revision signs off at 980 ps, so the views are written at that period.
+# hand-off views of the database in folder $(1), written to $(2) at a clock of $(3) ps
 # Each Liberty model comes from a session of its own corner.
-VIEWS := $(FLOW)/views
-VIEW_INPUTS := $(FINAL)/floro_vsu.odb $(FINAL)/floro_vsu.spef $(FINAL)/floro_vsu.v $(FINAL)/floro_vsu.gds
-.PHONY: views
+define views
+@mkdir -p $(2)
+@$(STAGE) views_$(3) $(2)/floro_vsu_ff.lib $(1)/floro_vsu.odb $(1)/floro_vsu.spef $(1)/floro_vsu.v $(1)/floro_vsu.gds \
+  flow/views.tcl flow/views_corner.tcl $(COMMON) \
+  -- sh -c 'export IN_ODB=$(1)/floro_vsu.odb IN_SPEF=$(1)/floro_vsu.spef IN_VERILOG=$(1)/floro_vsu.v \
+      IN_GDS=$(1)/floro_vsu.gds VIEWS_DIR=$(2) VSU_CLK_PERIOD_PS=$(3) && \
+    VSU_MODE=func $(OPENROAD) flow/views.tcl && \
+    VSU_MODE=shift $(OPENROAD) flow/views.tcl && \
+    VIEW_CORNER=ss $(OPENROAD) flow/views_corner.tcl && \
+    VIEW_CORNER=tt $(OPENROAD) flow/views_corner.tcl && \
+    VIEW_CORNER=ff $(OPENROAD) flow/views_corner.tcl'
+endef
+
+.PHONY: views eco eco-views eco-disturbance
 views: final
-	@mkdir -p $(VIEWS)
-	@$(STAGE) views $(VIEWS)/floro_vsu_ff.lib $(VIEW_INPUTS) flow/views.tcl flow/views_corner.tcl $(COMMON) \
-	  -- sh -c 'export IN_ODB=$(FINAL)/floro_vsu.odb IN_SPEF=$(FINAL)/floro_vsu.spef IN_VERILOG=$(FINAL)/floro_vsu.v \
-	      IN_GDS=$(FINAL)/floro_vsu.gds VIEWS_DIR=$(VIEWS) VSU_CLK_PERIOD_PS=980 && \
-	    VSU_MODE=func $(OPENROAD) flow/views.tcl && \
-	    VSU_MODE=shift $(OPENROAD) flow/views.tcl && \
-	    VIEW_CORNER=ss $(OPENROAD) flow/views_corner.tcl && \
-	    VIEW_CORNER=tt $(OPENROAD) flow/views_corner.tcl && \
-	    VIEW_CORNER=ff $(OPENROAD) flow/views_corner.tcl'
+	$(call views,$(FINAL),$(FLOW)/views,980)
+
+# ECO revision
+# The rounds start from the base revision's final database and change only the
+# data path, so that the frozen RTL and stages still rebuild the base.
+ECO := build/eco/final
+# Sign-off read the same setup slack as the flow's own extraction on the first
+# routed layout (+14.7 ps at 980 ps), so a small margin serves.
+ECO_SETUP_MARGIN_PS := 5
+eco: final
+	@mkdir -p $(ECO)
+	@$(STAGE) eco_round1 $(ECO)/floro_vsu.odb $(FINAL)/floro_vsu.odb $(FINAL)/floro_vsu.spef eco/round.tcl $(COMMON) \
+	  -- env IN_ODB=$(FINAL)/floro_vsu.odb IN_SPEF=$(FINAL)/floro_vsu.spef OUT_ODB=$(ECO)/floro_vsu.odb \
+	    ECO_ROUND=1 ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) eco/round.tcl
+	@$(STAGE) eco_gds $(ECO)/floro_vsu.gds $(ECO)/floro_vsu.def \
+	  -- sh -c '$(call stream,$(ECO))'
+
+eco-views: eco
+	$(call views,$(ECO),build/eco/views,940)
+
+eco-disturbance: eco
+	ECO_START_ODB=$(FINAL)/floro_vsu.odb ECO_FINAL_ODB=$(ECO)/floro_vsu.odb ECO_REPORT=build/eco/disturbance.rpt \
+	  openroad -exit -no_init -threads 1 scripts/eco_disturbance.tcl
 
 clock-report: finish
 	$(OPENROAD) scripts/clock_report.tcl
@@ -165,13 +194,18 @@ vt-mix:
 utilization:
 	IN_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 1 scripts/utilization.tcl
 
-# the whole sign-off run on the final layout, then the project's own checks
-signoff: final
-	env -u VSU_CLK_PERIOD_PS signoff run signoff/floro_vsu.toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock-report four-state floorplan-check
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL)/floro_vsu.odb
-	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(FINAL)/floro_vsu.odb
-	$(MAKE) --no-print-directory views
+# The whole sign-off run of both revisions, then the project's own checks. Every
+# step runs, and the target fails if any of them failed.
+signoff: final eco
+	status=0; \
+	env -u VSU_CLK_PERIOD_PS signoff run signoff/floro_vsu.toml -j $(THREADS) || status=1; \
+	env -u VSU_CLK_PERIOD_PS signoff run signoff/floro_vsu_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory clock-report four-state floorplan-check || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL)/floro_vsu.odb || status=1; \
+	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(FINAL)/floro_vsu.odb || status=1; \
+	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(ECO)/floro_vsu.odb || status=1; \
+	$(MAKE) --no-print-directory eco-disturbance views eco-views || status=1; \
+	exit $$status
 
 # testbench, coverage and mutants on the RTL
 function:

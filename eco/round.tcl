@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set start [clock seconds]
+set block [ord::get_db_block]
+set slow_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ss|slow|wc}] 0]
+set fast_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ff|fast|bc}] 0]
+set round $::env(ECO_ROUND)
+set out_dir [file dirname $::env(OUT_ODB)]
+set report_file $out_dir/round$round.rpt
+file mkdir $out_dir
+
+proc report_timing {channel title} {
+  puts $channel $title
+  puts $channel "  wns_ps [format %.1f [sta::worst_slack -max -scene $::slow_scene]]"
+  puts $channel "  tns_ps [format %.1f [sta::total_negative_slack -max -scene $::slow_scene]]"
+  puts $channel "  failing_endpoints [sta::endpoint_violation_count max]"
+  puts $channel "  hold_wns_slow_ps [format %.1f [sta::worst_slack -min -scene $::slow_scene]]"
+  puts $channel "  hold_wns_fast_ps [format %.1f [sta::worst_slack -min -scene $::fast_scene]]"
+  puts $channel "  hold_failing_endpoints [sta::endpoint_violation_count min]"
+}
+
+proc slvt_pct {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isCore] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+# start state
+set ::clock_tree_built 1
+set ::env(VSU_CLK_PERIOD_PS) 940
+read_constraints
+read_spef $::env(IN_SPEF)
+
+set report [open $report_file w]
+puts $report "round $round"
+report_timing $report "before"
+puts $report "  slvt_pct [format %.1f [slvt_pct]]"
+flush $report
+
+# SLVT twin of an LVT data-path cell, or nothing
+# Registers, clock gates and the clock tree stay as in the base database. The
+# clock buffers are SLVT already.
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# Vt swaps on the failing paths
+# An LVT cell and its SLVT twin have one layout apart from the implant, so a
+# swap moves nothing and leaves every wire and its extracted parasitics as they
+# are. Each pass swaps every LVT cell on the worst path to each failing
+# endpoint, from the endpoint back to the launching register.
+set margin $::env(ECO_SETUP_MARGIN_PS)
+set swapped [dict create]
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set count 0
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      if {[is_register $inst] && [$pin is_driver]} {
+        break
+      }
+      set twin [slvt_twin $inst]
+      if {$twin ne ""} {
+        dict set swapped [$inst getName] [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+  }
+  puts $report "pass $pass: [llength $path_ends] endpoints under the margin, $count cells swapped"
+  if {$count == 0} {
+    break
+  }
+}
+report_timing $report "after setup swaps"
+flush $report
+
+# hold
+# A swapped cell that sits on a path now short of hold at either corner goes
+# back to LVT.
+set restored 0
+foreach scene [list $fast_scene $slow_scene] {
+  set path_ends [find_timing_paths -path_delay min -scene $scene -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set sta_inst [$pin instance]
+      if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
+        dict unset swapped [$inst getName]
+        incr restored
+      }
+    }
+  }
+}
+puts $report "hold: $restored swapped cells restored to LVT"
+
+# final views
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $::env(OUT_ODB)
+write_def [file rootname $::env(OUT_ODB)].def
+write_verilog -remove_cells {FILLER* TAPCELL*} [file rootname $::env(OUT_ODB)].v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUT_ODB)].spef
+write_spef $spef
+read_constraints
+read_spef $spef
+
+set cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isCore] && ![string match TAPCELL* $name] && ![string match FILLER* $name]} {
+    incr cells
+  }
+}
+report_timing $report "after, extracted"
+puts $report "  slvt_pct [format %.1f [slvt_pct]]"
+puts $report "cells $cells"
+puts $report "cells_changed [dict size $swapped] ([format %.2f [expr {100.0 * [dict size $swapped] / $cells}]]%, Vt swaps)"
+puts $report "cells_moved 0"
+puts $report "runtime_s [expr {[clock seconds] - $start}]"
+close $report
+report_checks -path_delay max -scenes $slow_scene -group_path_count 5 -fields {fanout capacitance slew} >> $report_file
+report_checks -path_delay min -scenes $fast_scene -group_path_count 3 -fields {fanout capacitance slew} >> $report_file

@@ -1,0 +1,32 @@
+include = ["signoff/floro_vsu.limits.toml", "signoff/floro_vsu_bumps.toml", "signoff/floro_vsu_common.toml"]
+design = "design.json"
+name = "floro_vsu_eco"
+patience = 3
+
+# The ECO revision keeps the base revision's RTL and synthesized netlist, and
+# its rounds change only the routed base database.
+[files]
+synth = "build/flow/results/asap7/floro_vsu/base/1_2_yosys.v"
+odb = "build/eco/final/floro_vsu.odb"
+gds = "build/eco/final/floro_vsu.gds"
+
+[frozen]
+start = "build/flow/final/floro_vsu.odb"
+keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
+reason = "timing ECO on the routed base database: only sizes, Vt flavours, added buffers and legal moves"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/floro_vsu_func.sdc"]
+vars = { VSU_CLK_PERIOD_PS = "940" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/floro_vsu_shift.sdc"]
+
+# the ECO revision's clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.94
+uncertainty_ns = [0.008, 0.030]
