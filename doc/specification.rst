@@ -222,9 +222,11 @@ shift 10 ns     10 ns     1         1       scan ports have 4.0 ns each way
 Clock gating and scan
 ---------------------
 
-Clock gates are inferred at synthesis (ICGx1 cells) on register groups with a common enable, and their test enable is driven by scan_en. The RTL therefore writes plain enabled registers. Flat synthesis gives one gate to each enable, and the largest gates clock up to 321 registers across the interpolators. Ahead of the clock tree, every gate with more than 40 registers is split by location into clones that share its enable and test enable, each placed at the middle of its registers, and every gate becomes an SLVT ICGx2 cell. This took 85 gates to 278 and shortened the deepest gated branch, which sets the insertion delay of the whole tree.
+Clock gates are inferred at synthesis (ICGx1 cells) on register groups with a common enable, and their test enable is driven by scan_en. The RTL therefore writes plain enabled registers. Flat synthesis gives one gate to each enable, and the largest gates clock up to 321 registers across the interpolators. Ahead of the clock tree, every gate with more than 16 registers is split by location into clones that share its enable and test enable, each placed at the middle of its registers, and every gate becomes an SLVT ICGx8DC cell. Each gate then drives its registers directly, as a leaf of the clock tree.
 
 Scan is full. Synthesis maps flops to DFFHQN cells, since DFFHQx4 has no scan twin and is not used. After the floorplan a script swaps each DFFHQN for an SDFH cell, and after global placement it stitches sixteen chains in placement order. Chains 0 to 14 are on clk and balanced within one flop, 1,021 or 1,022 flops each. Chain 15 holds the pclk domain. SDFH has only a QN output, so every stage inverts and a pattern alternates polarity along the chain. scan_out is tied low in the RTL until stitching.
+
+The scan enable reaches every flop and clock gate, over 15,600 pins. Its net gets a buffer tree of its own in the repair stage, since repair_design leaves it alone: groups of at most 48 loads by location, each driven by a BUFx8 at its middle, grouped again by 16 until the port buffer drives 16 at most. test_mode and the scan enable also get a repeater between the west-edge port buffer and their loads.
 
 Floorplan
 ---------
@@ -271,7 +273,7 @@ Signals route on M1 to M7. M8 and M9 carry power.
 Clock tree and Vt mix
 ---------------------
 
-The clock enters at the southwest corner, the corner farthest from the lanes, so insertion delay and skew come straight out of the bank-to-lane paths. The tree is built by the stock builder from the pin, which balances the gated branches against the free ones. A trunk of its own would leave gated branches unbalanced (84 ps of skew with 72 gates on ASAP7) and add about 60 ps over its 141 um. Clock wire is estimated on M5, and the root nets get a double-spacing rule. Double width is not used, because the wide wires met the default vias in L shapes that detailed routing could not clear. The SRAM clock pins are taken off the net for the build and hung on the register tree afterwards, so that the macros are not clocked early on a tree of their own.
+The clock enters at the southwest corner, the corner farthest from the lanes, so insertion delay and skew come straight out of the bank-to-lane paths. The tree is built by the stock builder from the pin on the port nets alone, so that the clock gates and the register leaves are balanced as sinks of one tree and each gate drives its registers without a tree of its own below it. A trunk of its own would leave gated branches unbalanced (84 ps of skew with 72 gates on ASAP7) and add about 60 ps over its 141 um. Clock wire is estimated on M5, and the root nets get a double-spacing rule. Double width is not used, because the wide wires met the default vias in L shapes that detailed routing could not clear. The SRAM clock pins are taken off the net for the build, so that the macros are not clocked early on a tree of their own. Afterwards each SRAM clock pin, which loads a net as much as fifty flops, gets a BUFx12 of its own beside the pin, driven from the parent of the nearest register leaf.
 
 =============== ====== ======= ======
 item            limit  planned margin
@@ -287,7 +289,7 @@ Power and IR drop
 
 Each 256 x 32 macro is modelled at 1.2 mW and each 256 x 64 at 2.0 mW, 25.6 mW together, about 28 mW with their leakage. Logic and clock add about 35 mW. The block takes about 63 mW, 100 mA at 0.63 V or about 1.8 W/mm2 over the core.
 
-The static drop is limited to 3% per rail, 18.9 mV at 0.63 V. The block is flat, so the whole budget is its own. The grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs, and M8 and M9 straps of about 1.6 um. The supply enters at bump sites on a 50 um pitch for each net, with 16 um pads. Each bump is given to the analysis as source points on the M9 straps under its pad, not as one point, and not by feeding every strap, which would hide the drop. Scaled from a smaller ASAP7 grid (2.7% at 1.6 W/mm2), one point a bump would read 3.0% on average and about 3.4% where the logic is dense, and points under the pad about 1.6%.
+The static drop is limited to 3% per rail, 18.9 mV at 0.63 V. The block is flat, so the whole budget is its own. The grid has M1 and M2 rails, M5 and M6 straps with macro grids over the SRAMs, and M8 and M9 straps of 1.6 um with one strap of each net every 5.4 um on both layers. The supply enters at bump sites on a 50 um pitch for each net, with 16 um pads. Each bump is given to the analysis as source points on the M9 straps under its pad, not as one point, and not by feeding every strap, which would hide the drop. Scaled from a smaller ASAP7 grid (2.7% at 1.6 W/mm2), one point a bump would read 3.0% on average and about 3.4% where the logic is dense, and points under the pad about 1.6%.
 
 Timing budgets
 --------------
@@ -335,4 +337,4 @@ CHANNELS stays at 4. At 2 the interpolators would roughly halve, which would bri
 ECO revision
 ------------
 
-The ECO revision keeps the base database's outline, pins, macros, power grid, clock tree and scan chains. Each round is a script on the routed database that resizes cells, swaps Vt, adds buffers and makes legal moves. Across all rounds at most 3% of instances are changed and 1% moved. Each round reports WNS, TNS, hold and instances changed, and its netlist is proved equivalent to the frozen RTL.
+The ECO revision keeps the base database's outline, pins, macros, power grid, clock tree and scan chains. Each round is a script on the routed database that may resize cells, swap Vt, add buffers and make legal moves. The first round swaps LVT cells for their SLVT twins on the paths that miss 940 ps with a 5 ps margin. The twins share one layout apart from the implant, so the round moves no cell and leaves every wire and its parasitics as they are. A swapped cell on a path that then misses hold returns to LVT. Across all rounds at most 3% of instances are changed and 1% moved. Each round reports WNS, TNS, hold and instances changed, and its netlist is proved equivalent to the frozen RTL.

@@ -66,6 +66,26 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
 }
 
+# cells of a path, from its endpoint back to the launching register
+proc data_path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set sta_inst [$pin instance]
+    if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[is_register $inst] && [$pin is_driver]} {
+      break
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
 # Vt swaps on the failing paths
 # An LVT cell and its SLVT twin have one layout apart from the implant, so a
 # swap moves nothing and leaves every wire and its extracted parasitics as they
@@ -81,18 +101,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   }
   set count 0
   foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set sta_inst [$pin instance]
-      if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $sta_inst]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      if {[is_register $inst] && [$pin is_driver]} {
-        break
-      }
+    foreach inst [data_path_cells $path_end] {
       set twin [slvt_twin $inst]
       if {$twin ne ""} {
         dict set swapped [$inst getName] [[$inst getMaster] getName]
@@ -117,13 +126,8 @@ foreach scene [list $fast_scene $slow_scene] {
   set path_ends [find_timing_paths -path_delay min -scene $scene -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max 0]
   foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set sta_inst [$pin instance]
-      if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $sta_inst]
-      if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+    foreach inst [data_path_cells $path_end] {
+      if {[dict exists $swapped [$inst getName]]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
         dict unset swapped [$inst getName]
         incr restored
