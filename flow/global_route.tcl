@@ -41,25 +41,6 @@ set ::clock_tree_built 1
 set ::env(VSU_CLK_PERIOD_PS) 940
 read_constraints
 
-pin_access
-tee -quiet -variable route_log {global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose}
-puts $route_log
-set first_overflow [overflow $route_log]
-
-estimate_parasitics -global_routing
-set report [open $report_file w]
-puts $report "overflow $first_overflow"
-puts $report "\nbefore repair"
-report_timing_at 980 $report
-report_timing_at 940 $report
-close $report
-
-# repair on routed parasitics
-set ::env(VSU_CLK_PERIOD_PS) 940
-read_constraints
-estimate_parasitics -global_routing
-global_route -start_incremental
-
 # test control nets
 # Case analysis holds test_mode and the scan enable constant, and repair_design
 # passes over such nets, so the port buffers on the west edge drive them across
@@ -97,6 +78,26 @@ foreach name {test_mode scan_en} {
   $repeater setLocation [expr {($port_x + $sum_x / [llength $loads]) / 2}] [expr {($port_y + $sum_y / [llength $loads]) / 2}]
   $repeater setPlacementStatus PLACED
 }
+detailed_placement
+
+pin_access
+tee -quiet -variable route_log {global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose}
+puts $route_log
+set first_overflow [overflow $route_log]
+
+estimate_parasitics -global_routing
+set report [open $report_file w]
+puts $report "overflow $first_overflow"
+puts $report "\nbefore repair"
+report_timing_at 980 $report
+report_timing_at 940 $report
+close $report
+
+# repair on routed parasitics
+set ::env(VSU_CLK_PERIOD_PS) 940
+read_constraints
+estimate_parasitics -global_routing
+global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
