@@ -16,6 +16,11 @@ second pass         detail pl. +39.0 / -1.0   -2.1       3        n/a    n/a    
 second clock tree   tree       +28.6 / -11.4  -33.3      14       -13.6  n/a      n/a   n/a
 second pass         global rt. +4.8 / -35.2   -323.9     52       +7.8   0        n/a   n/a
 second pass         detail rt. +14.7 / -25.3  -49.5      8        +2.0   n/a      0     n/a
+first sign-off      signoff    +14.7 / n/a    n/a        n/a      +2.6   n/a      pass  123,343
+ECO trial           signoff    n/a / +0.4     n/a        0        +2.6   n/a      n/a   123,343
+third pass          repair     +40.1 / +0.1   0.0        0        n/a    n/a      n/a   n/a
+third pass          detail pl. +38.8 / -1.2   -2.8       3        n/a    n/a      n/a   n/a
+third clock tree    tree       +30.5 / -9.5   -36.7      22       -4.3   n/a      n/a   n/a
 =================== ========== ============== ========== ======== ====== ======== ===== =========
 
-Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst`` and ``routing_first.rst``.
+Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The sign-off rows come from the ``signoff`` command itself, with its own extraction: the first on the second pass's final layout, the ECO trial on a Vt-swap round of that layout run with the ECO configuration (timing, frozen and equivalence only). The third pass starts again at the grid (doubled M8 and M9 straps), so it was placed again, and its repair stage adds the scan-enable tree. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst``, ``routing_first.rst``, ``signoff_first.rst`` and ``clock_tree_third.rst``.
