@@ -29,4 +29,14 @@ BUFx16f trunk
 
 All figures are in ps at SS with OCV, estimated. Splitting the gates further only adds tree levels while the builder still builds a tree below each gate. Building the tree on the port nets alone (``clock_tree_synthesis -clk_nets {clk pclk}``) leaves each gate to drive its registers directly, so that a gate takes the place of a leaf buffer, and the builder balances gates and register leaves as sinks of one tree. With own SRAM buffers this took 30 ps off the latest register and 74 ps off the latest SRAM, and the spread from the first percentile to the latest sink fell to about 50 ps. Swapping the three trunk buffers from BUFx6f to BUFx16f gained nothing (the larger input slows the port's own driver), so the stage keeps the builder's trunk.
 
+Two more trials on the third pass's own placement, against the committed settings measured the same way on its tree-stage database (registers 358.5 to 401.7 ps, SRAMs up to 409.0 ps), gave nothing:
+
+================================================================ ============= ============= =========== ============
+trial                                                            registers p1  registers p99 latest reg  latest SRAM
+================================================================ ============= ============= =========== ============
+trunk left to ``repair_clock_nets -max_wire_length 250`` after    456.0         485.3         503.1       510.4
+the build
+BUFx16f tree buffers, BUFx24 root, leaf clusters of 24           333.5         392.2         446.4       472.4
+================================================================ ============= ============= =========== ============
+
 The clock-tree stage now splits gates above 16 registers and makes every gate ICGx8DC in SLVT, builds the tree with ``-clk_nets {clk pclk}``, hangs each SRAM's clock pin on a BUFx12 of its own beside the pin, driven from the parent of the nearest register leaf, and repairs the electrical rules after the split (the clones load their gates' enable nets). The trial figures are still about 50 ps over the 350 ps limit. On the second tree the final layout read 30 to 35 ps earlier than the trial estimate, so the routed figure of this tree decides whether the limit is met.
