@@ -47,6 +47,19 @@ if {$unconnected} {
   utl::error FLW 971 "$unconnected supply pins are not on a supply net"
 }
 
+# names
+# Verilog gives nets and instances one name space, and the scan-enable tree
+# names each net after its buffer, so a net that shares its name with an
+# instance is renamed before the netlist is written.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # final views
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
