@@ -21,6 +21,10 @@ ECO trial           signoff    n/a / +0.4     n/a        0        +2.6   n/a    
 third pass          repair     +40.1 / +0.1   0.0        0        n/a    n/a      n/a   n/a
 third pass          detail pl. +38.8 / -1.2   -2.8       3        n/a    n/a      n/a   n/a
 third clock tree    tree       +30.5 / -9.5   -36.7      22       -4.3   n/a      n/a   n/a
+third pass          global rt. +2.7 / -37.3   -223.0     35       +5.9   0        n/a   n/a
+third pass          detail rt. +22.5 / -17.5  -117.8     21       -0.8   n/a      0     120,442
+third sign-off      signoff    +22.5 / n/a    n/a        n/a      -1.2   n/a      1     120,442
+third pass ECO      round 1    n/a / -12.7    -15.9      4        -1.5   n/a      n/a   120,442
 =================== ========== ============== ========== ======== ====== ======== ===== =========
 
-Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The sign-off rows come from the ``signoff`` command itself, with its own extraction: the first on the second pass's final layout, the ECO trial on a Vt-swap round of that layout run with the ECO configuration (timing, frozen and equivalence only). The third pass starts again at the grid (doubled M8 and M9 straps), so it was placed again, and its repair stage adds the scan-enable tree. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst``, ``routing_first.rst``, ``signoff_first.rst`` and ``clock_tree_third.rst``.
+Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The sign-off rows come from the ``signoff`` command itself, with its own extraction: the first on the second pass's final layout, the ECO trial on a Vt-swap round of that layout run with the ECO configuration (timing, frozen and equivalence only). The third pass starts again at the grid (doubled M8 and M9 straps), so it was placed again, and its repair stage adds the scan-enable tree. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst``, ``routing_first.rst``, ``signoff_first.rst``, ``clock_tree_third.rst`` and ``routing_third.rst``. In sign-off rows the DRC column counts markers from the deck's sampled windows.

@@ -1,9 +1,3 @@
-# power of the random-offset workload over its measured window
-[power]
-workload = "test=workload,seed=1"
-from_ns = "measure_start_ns"
-to_ns = "measure_end_ns"
-
 [[macro]]
 name = "fakeram7_256x32"
 

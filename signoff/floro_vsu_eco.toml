@@ -15,6 +15,13 @@ start = "build/flow/final/floro_vsu.odb"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "timing ECO on the routed base database: only sizes, Vt flavours, added buffers and legal moves"
 
+# power of the random-offset workload over its measured window, at the
+# revision's period
+[power]
+workload = "+test=workload +seed=1 +period_ns=0.94"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/floro_vsu_func.sdc"]
