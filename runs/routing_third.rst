@@ -58,4 +58,4 @@ base                -17.5 ps    -117.8 ps   21         -1.5 ps  n/a           n/
 after round 1       -12.7 ps    -15.9 ps    4          -1.5 ps  66 (0.05%)    0
 =================== =========== =========== ========== ======== ============= ===============
 
-The four remaining endpoints are interpolator x-difference registers whose paths hold no LVT cell any more. ``make eco-disturbance`` compared the two databases: 66 cells resized, none added, removed or moved. ``signoff run signoff/floro_vsu_eco.toml -j 6 --record`` passed 24 checks, the frozen table and equivalence among them, and failed slack (setup -12.7 ps on 4 endpoints, and the base's hold miss), electrical and DRC (both as in the base), and power and IR, because the workload ran the bench at 980 ps. The configuration now passes the bench the 940 ps period; power and IR have not been run with it.
+The four remaining endpoints are interpolator x-difference registers whose paths hold no LVT cell any more. ``make eco-disturbance`` compared the two databases: 66 cells resized, none added, removed or moved. Given the tree-stage database as its start instead, the same check failed (1,577 cells moved, 1.32% against 1%). ``signoff run signoff/floro_vsu_eco.toml -j 6 --record`` passed 24 checks, the frozen table and equivalence among them, and failed slack (setup -12.7 ps on 4 endpoints, and the base's hold miss), electrical and DRC (both as in the base), and power and IR, because the workload ran the bench at 980 ps. The configuration now passes the bench the 940 ps period; power and IR have not been run with it.
