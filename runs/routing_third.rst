@@ -39,7 +39,7 @@ IR and clocks failed only on pending rows that no longer had a miss below them (
 - slack: ``hold/func/FF: -0.001243 ns, query_data[46] to u_query_in/query[48]$_DFFE_PP_/D; 2 of 32708 endpoints miss``, the same in shift mode. Hold is repaired only up to global routing.
 - drc: ``rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances' at (54.28, 82.79)``, not yet diagnosed.
 
-The project's scripts on the same layout: the clock report reads 322.4 to 373.7 ps at SS (skew 51.2 ps, the latest sinks the bank 8, bank 9 and lane-1 offset SRAMs), 248.5 to 294.4 ps at TT (skew 45.9 ps) and 209.4 to 252.7 ps at FF (skew 43.3 ps), so insertion delay misses at SS alone and skew passes everywhere; the scan shift simulation passed all 16 chains (2,071 bits); the four-state simulation passed; SLVT is 14.6%; core utilization is 53.7% with the macros (44.4% for the standard cells). ``make views`` wrote the hand-off views.
+The project's scripts on the same layout: the clock report reads 322.4 to 373.7 ps at SS (skew 51.2 ps, the latest sinks the bank 8, bank 9 and lane-1 offset SRAMs), 248.5 to 294.4 ps at TT (skew 45.9 ps) and 209.4 to 252.7 ps at FF (skew 43.3 ps), so insertion delay misses at SS alone and skew passes everywhere; the scan shift simulation passed all 16 chains (2,071 bits); the four-state simulation passed; SLVT is 14.6%; core utilization is 53.7% with the macros (44.4% for the standard cells). ``make views`` and ``make eco-views`` wrote the hand-off views of both revisions.
 
 ECO round
 ---------
