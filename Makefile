@@ -91,7 +91,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # and the changes of both are routed once.
 route_hold: detail_route
 	@$(STAGE) route_hold $(DB)/5_4_hold.odb $(DB)/5_3_route.odb $(DB)/5_3_route.spef \
-	  flow/route_hold.tcl flow/route_hold_mode.tcl flow/v1_keepouts.tcl $(COMMON) \
+	  flow/route_hold.tcl flow/route_hold_mode.tcl flow/incremental_route.tcl flow/v1_keepouts.tcl $(COMMON) \
 	  -- env IN_ODB=$(DB)/5_3_route.odb OUT_ODB=$(DB)/5_4_hold.odb REPORT_DIR=$(REPORTS) \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_hold.tcl
 
@@ -160,14 +160,42 @@ views: final
 # The rounds start from the base revision's final database and change only the
 # data path, so that the frozen RTL and stages still rebuild the base.
 ECO := build/eco/final
+ECO_R1 := build/eco/round1
+ECO_R2 := build/eco/round2
 # Sign-off read the same setup slack as the flow's own extraction on the first
 # routed layout (+14.7 ps at 980 ps), so a small margin serves.
 ECO_SETUP_MARGIN_PS := 5
-eco: final
-	@mkdir -p $(ECO)
-	@$(STAGE) eco_round1 $(ECO)/floro_vsu.odb $(FINAL)/floro_vsu.odb $(FINAL)/floro_vsu.spef eco/round.tcl $(COMMON) \
-	  -- env IN_ODB=$(FINAL)/floro_vsu.odb IN_SPEF=$(FINAL)/floro_vsu.spef OUT_ODB=$(ECO)/floro_vsu.odb \
-	    ECO_ROUND=1 ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) eco/round.tcl
+# extracted timing of round $(2)'s database in folder $(1), in both modes, into its report
+define eco_report
+for mode in func shift; do \
+  env IN_ODB=$(1)/floro_vsu.odb IN_SPEF=$(1)/floro_vsu.spef ECO_ROUND=$(2) ECO_REPORT=$(3) VSU_MODE=$$mode \
+    $(OPENROAD) eco/report.tcl || exit 1; \
+done
+endef
+
+# Round 1 swaps Vt flavours and moves nothing, so it needs no routing.
+# Round 2 resizes cells on the paths left failing and routes the nets that
+# changed. The routing needs the machine's memory to itself, so the rounds up
+# to it are a target of their own, which may run beside other work.
+.PHONY: eco-size
+eco-size: final
+	@mkdir -p $(ECO_R1) $(ECO_R2) $(ECO)
+	@$(STAGE) eco_round1 $(ECO_R1)/floro_vsu.odb $(FINAL)/floro_vsu.odb $(FINAL)/floro_vsu.spef \
+	  eco/round.tcl eco/paths.tcl eco/report.tcl $(COMMON) \
+	  -- sh -c 'env IN_ODB=$(FINAL)/floro_vsu.odb IN_SPEF=$(FINAL)/floro_vsu.spef OUT_ODB=$(ECO_R1)/floro_vsu.odb \
+	    ECO_ROUND=1 ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) eco/round.tcl && \
+	    $(call eco_report,$(ECO_R1),1,$(ECO_R1)/round1.rpt)'
+	@$(STAGE) eco_round2_size $(ECO_R2)/sized.odb $(ECO_R1)/floro_vsu.odb $(ECO_R1)/floro_vsu.spef \
+	  eco/size.tcl eco/paths.tcl $(COMMON) \
+	  -- env IN_ODB=$(ECO_R1)/floro_vsu.odb IN_SPEF=$(ECO_R1)/floro_vsu.spef OUT_ODB=$(ECO_R2)/sized.odb \
+	    ECO_ROUND=2 ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) eco/size.tcl
+
+eco: eco-size
+	@$(STAGE) eco_round2_route $(ECO)/floro_vsu.odb $(ECO_R2)/sized.odb eco/route.tcl eco/report.tcl \
+	  flow/incremental_route.tcl flow/v1_keepouts.tcl $(COMMON) \
+	  -- sh -c 'env IN_ODB=$(ECO_R2)/sized.odb OUT_ODB=$(ECO)/floro_vsu.odb ECO_ROUND=2 ECO_REPORT=$(ECO_R2)/round2.rpt \
+	      openroad -exit -no_init -threads $(ROUTE_THREADS) eco/route.tcl && \
+	    $(call eco_report,$(ECO),2,$(ECO_R2)/round2.rpt)'
 	@$(STAGE) eco_gds $(ECO)/floro_vsu.gds $(ECO)/floro_vsu.def \
 	  -- sh -c '$(call stream,$(ECO))'
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] paths.tcl]
 
 set start [clock seconds]
 set block [ord::get_db_block]
@@ -19,22 +20,6 @@ proc report_timing {channel title} {
   puts $channel "  hold_failing_endpoints [sta::endpoint_violation_count min]"
 }
 
-proc slvt_pct {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![[$inst getMaster] isCore] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL $name]} {
-      incr slvt
-    }
-  }
-  return [expr {100.0 * $slvt / $cells}]
-}
-
 # start state
 # The port delays count from the mean clock arrival, so the constraints are read
 # once the extracted clock nets are in, and the SPEF is read again after the
@@ -51,50 +36,33 @@ report_timing $report "before"
 puts $report "  slvt_pct [format %.1f [slvt_pct]]"
 flush $report
 
-# SLVT twin of an LVT data-path cell, or nothing
-# Registers, clock gates and the clock tree stay as in the base database. The
-# clock buffers are SLVT already.
+# SLVT twin of an LVT cell of a data path, or nothing
+# Clock gates, latches and the clock tree stay as in the base database; the
+# clock buffers are SLVT already. A register may take its SLVT twin: the twin
+# has the same layout apart from the implant, so the register keeps its place,
+# its name and its clock and scan pins, and the tree and the chains keep their
+# cells, places and sinks.
 proc slvt_twin {inst} {
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+  if {![string match *_ASAP7_75t_L $name] || [regexp {^(DHL|DLL|ICG)} $name]} {
+    return ""
+  }
+  if {[is_register $inst] && ![regexp {^(SDFH|DFFHQN)x} $name]} {
     return ""
   }
   set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
-  if {$twin eq "NULL"} {
+  if {$twin eq "NULL" || [get_lib_cells -quiet */[$twin getName]] eq ""} {
     return ""
   }
   return $twin
-}
-
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
-}
-
-# cells of a path, from its endpoint back to the launching register
-proc data_path_cells {path_end} {
-  set cells {}
-  foreach pin [[$path_end path] pins] {
-    set sta_inst [$pin instance]
-    if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $sta_inst]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    if {[is_register $inst] && [$pin is_driver]} {
-      break
-    }
-    lappend cells $inst
-  }
-  return $cells
 }
 
 # Vt swaps on the failing paths
 # An LVT cell and its SLVT twin have one layout apart from the implant, so a
 # swap moves nothing and leaves every wire and its extracted parasitics as they
 # are. Each pass swaps every LVT cell on the worst path to each failing
-# endpoint, from the endpoint back to the launching register.
+# endpoint, from the endpoint back to the launching register, both registers
+# among them. The cells of all paths are taken before the first swap.
 set margin $::env(ECO_SETUP_MARGIN_PS)
 set swapped [dict create]
 for {set pass 1} {$pass <= 20} {incr pass} {
@@ -104,8 +72,9 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     break
   }
   set count 0
-  foreach path_end $path_ends {
-    foreach inst [data_path_cells $path_end] {
+  set path_cells [lmap path_end $path_ends {data_path_cells $path_end 1}]
+  foreach cells $path_cells {
+    foreach inst $cells {
       set twin [slvt_twin $inst]
       if {$twin ne ""} {
         dict set swapped [$inst getName] [[$inst getMaster] getName]
@@ -129,8 +98,9 @@ set restored 0
 foreach scene [list $fast_scene $slow_scene] {
   set path_ends [find_timing_paths -path_delay min -scene $scene -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max 0]
-  foreach path_end $path_ends {
-    foreach inst [data_path_cells $path_end] {
+  set path_cells [lmap path_end $path_ends {data_path_cells $path_end 1}]
+  foreach cells $path_cells {
+    foreach inst $cells {
       if {[dict exists $swapped [$inst getName]]} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
         dict unset swapped [$inst getName]
@@ -165,7 +135,13 @@ foreach inst [$block getInsts] {
 report_timing $report "after, extracted"
 puts $report "  slvt_pct [format %.1f [slvt_pct]]"
 puts $report "cells $cells"
-puts $report "cells_changed [dict size $swapped] ([format %.2f [expr {100.0 * [dict size $swapped] / $cells}]]%, Vt swaps)"
+set registers 0
+foreach name [dict keys $swapped] {
+  if {[is_register [$block findInst $name]]} {
+    incr registers
+  }
+}
+puts $report "cells_changed [dict size $swapped] ([format %.2f [expr {100.0 * [dict size $swapped] / $cells}]]%, Vt swaps, $registers of them registers)"
 puts $report "cells_moved 0"
 puts $report "runtime_s [expr {[clock seconds] - $start}]"
 close $report

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] v1_keepouts.tcl]
+source [file join [file dirname [info script]] incremental_route.tcl]
 
 set start [clock seconds]
 set block [ord::get_db_block]
@@ -119,7 +119,7 @@ foreach net [$block getNets] {
 puts $report "  nets_to_route $to_route"
 flush $report
 
-# incremental routing
+# routing
 # The detailed router loads the whole block even for a few nets, at about the
 # memory of the full route, so it runs once, in the last session, for the
 # nets of both modes. The functional session hands on its database with the
@@ -141,12 +141,14 @@ if {!$::env(ROUTE_HOLD_ROUTE) || $to_route == 0} {
   exit
 }
 
-file delete $drc_file
-set keepouts [add_v1_keepouts]
-detailed_route -output_drc $drc_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
-}
+# The incremental route of the changed nets alone stopped three times on
+# DRT-1231 (flow/incremental_route.tcl), so every net is routed again from its
+# guides: those of the detailed-route stage's global route and, for the nets
+# that the repair changed, the incremental global route's.
+set destroyed [destroy_all_wires]
+puts $report "  nets_routed_again $destroyed (all wires destroyed, guides kept)"
+flush $report
+route_again $drc_file $::env(REPORT_DIR)/route_hold_${mode}_drt.log
 
 # markers left by the router
 if {[file exists $drc_file]} {

@@ -3,12 +3,17 @@ design = "design.json"
 name = "floro_vsu_eco"
 patience = 3
 
+# The folder of the database under judgement: the last round's by default, and
+# an earlier round's for its equivalence check (-D eco_dir=build/eco/round1).
+[vars]
+eco_dir = "build/eco/final"
+
 # The ECO revision keeps the base revision's RTL and synthesized netlist, and
 # its rounds change only the routed base database.
 [files]
 synth = "build/flow/results/asap7/floro_vsu/base/1_2_yosys.v"
-odb = "build/eco/final/floro_vsu.odb"
-gds = "build/eco/final/floro_vsu.gds"
+odb = "$eco_dir/floro_vsu.odb"
+gds = "$eco_dir/floro_vsu.gds"
 
 [frozen]
 start = "build/flow/final/floro_vsu.odb"
