@@ -152,7 +152,7 @@ define views
     VIEW_CORNER=ff $(OPENROAD) flow/views_corner.tcl'
 endef
 
-.PHONY: views eco eco-views eco-disturbance
+.PHONY: views eco eco-views eco-disturbance eco-round1-equiv
 views: final
 	$(call views,$(FINAL),$(FLOW)/views,980)
 
@@ -174,9 +174,11 @@ done
 endef
 
 # Round 1 swaps Vt flavours and moves nothing, so it needs no routing.
-# Round 2 resizes cells on the paths left failing and routes the nets that
-# changed. The routing needs the machine's memory to itself, so the rounds up
-# to it are a target of their own, which may run beside other work.
+# Round 2 resizes cells on the paths left failing and routes the block again.
+# When round 1 leaves no endpoint failing, round 2 changes nothing and round
+# 1's layout is the revision's. The routing needs the machine's memory to
+# itself, so the rounds up to it are a target of their own, which may run
+# beside other work.
 .PHONY: eco-size
 eco-size: final
 	@mkdir -p $(ECO_R1) $(ECO_R2) $(ECO)
@@ -185,6 +187,8 @@ eco-size: final
 	  -- sh -c 'env IN_ODB=$(FINAL)/floro_vsu.odb IN_SPEF=$(FINAL)/floro_vsu.spef OUT_ODB=$(ECO_R1)/floro_vsu.odb \
 	    ECO_ROUND=1 ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) eco/round.tcl && \
 	    $(call eco_report,$(ECO_R1),1,$(ECO_R1)/round1.rpt)'
+	@$(STAGE) eco_round1_gds $(ECO_R1)/floro_vsu.gds $(ECO_R1)/floro_vsu.def \
+	  -- sh -c '$(call stream,$(ECO_R1))'
 	@$(STAGE) eco_round2_size $(ECO_R2)/sized.odb $(ECO_R1)/floro_vsu.odb $(ECO_R1)/floro_vsu.spef \
 	  eco/size.tcl eco/paths.tcl $(COMMON) \
 	  -- env IN_ODB=$(ECO_R1)/floro_vsu.odb IN_SPEF=$(ECO_R1)/floro_vsu.spef OUT_ODB=$(ECO_R2)/sized.odb \
@@ -193,11 +197,21 @@ eco-size: final
 eco: eco-size
 	@$(STAGE) eco_round2_route $(ECO)/floro_vsu.odb $(ECO_R2)/sized.odb eco/route.tcl eco/report.tcl \
 	  flow/incremental_route.tcl flow/v1_keepouts.tcl $(COMMON) \
-	  -- sh -c 'env IN_ODB=$(ECO_R2)/sized.odb OUT_ODB=$(ECO)/floro_vsu.odb ECO_ROUND=2 ECO_REPORT=$(ECO_R2)/round2.rpt \
-	      openroad -exit -no_init -threads $(ROUTE_THREADS) eco/route.tcl && \
+	  -- sh -c 'if [ -f $(ECO_R2)/unchanged ]; then \
+	      for f in odb def v spef gds; do cp $(ECO_R1)/floro_vsu.$$f $(ECO)/floro_vsu.$$f || exit 1; done; \
+	    else \
+	      env IN_ODB=$(ECO_R2)/sized.odb OUT_ODB=$(ECO)/floro_vsu.odb ECO_ROUND=2 ECO_REPORT=$(ECO_R2)/round2.rpt \
+	        openroad -exit -no_init -threads $(ROUTE_THREADS) eco/route.tcl || exit 1; \
+	    fi && \
 	    $(call eco_report,$(ECO),2,$(ECO_R2)/round2.rpt)'
 	@$(STAGE) eco_gds $(ECO)/floro_vsu.gds $(ECO)/floro_vsu.def \
 	  -- sh -c '$(call stream,$(ECO))'
+
+# Each round's netlist is proved equal to the synthesized one by the sign-off
+# command's own check; the last round's is part of the whole ECO run.
+eco-round1-equiv: eco-size
+	env -u VSU_CLK_PERIOD_PS signoff run signoff/floro_vsu_eco.toml -j $(THREADS) -D eco_dir=$(ECO_R1) \
+	  --only equiv --out build/signoff/eco_round1_equiv
 
 eco-views: eco
 	$(call views,$(ECO),build/eco/views,940)
@@ -256,7 +270,7 @@ signoff: final eco
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL)/floro_vsu.odb || status=1; \
 	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(FINAL)/floro_vsu.odb || status=1; \
 	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(ECO)/floro_vsu.odb || status=1; \
-	$(MAKE) --no-print-directory eco-disturbance views eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-disturbance eco-round1-equiv views eco-views || status=1; \
 	exit $$status
 
 # testbench, coverage and mutants on the RTL

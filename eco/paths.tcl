@@ -1,4 +1,16 @@
-# cells of timing paths, shared by the ECO rounds
+# timing figures and cells of timing paths, shared by the ECO rounds
+
+# setup at SS and hold at SS and FF, in ps, under a title
+proc report_timing {channel title} {
+  puts $channel $title
+  puts $channel "  wns_ps [format %.1f [sta::worst_slack -max -scene $::slow_scene]]"
+  puts $channel "  tns_ps [format %.1f [sta::total_negative_slack -max -scene $::slow_scene]]"
+  puts $channel "  failing_endpoints [sta::endpoint_violation_count max]"
+  puts $channel "  hold_wns_slow_ps [format %.1f [sta::worst_slack -min -scene $::slow_scene]]"
+  puts $channel "  hold_wns_fast_ps [format %.1f [sta::worst_slack -min -scene $::fast_scene]]"
+  puts $channel "  hold_failing_endpoints [sta::endpoint_violation_count min]"
+  flush $channel
+}
 
 proc is_register {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]

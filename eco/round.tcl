@@ -10,16 +10,6 @@ set out_dir [file dirname $::env(OUT_ODB)]
 set report_file $out_dir/round$round.rpt
 file mkdir $out_dir
 
-proc report_timing {channel title} {
-  puts $channel $title
-  puts $channel "  wns_ps [format %.1f [sta::worst_slack -max -scene $::slow_scene]]"
-  puts $channel "  tns_ps [format %.1f [sta::total_negative_slack -max -scene $::slow_scene]]"
-  puts $channel "  failing_endpoints [sta::endpoint_violation_count max]"
-  puts $channel "  hold_wns_slow_ps [format %.1f [sta::worst_slack -min -scene $::slow_scene]]"
-  puts $channel "  hold_wns_fast_ps [format %.1f [sta::worst_slack -min -scene $::fast_scene]]"
-  puts $channel "  hold_failing_endpoints [sta::endpoint_violation_count min]"
-}
-
 # start state
 # The port delays count from the mean clock arrival, so the constraints are read
 # once the extracted clock nets are in, and the SPEF is read again after the

@@ -14,17 +14,6 @@ set out_dir [file dirname $::env(OUT_ODB)]
 set report_file $out_dir/round$round.rpt
 file mkdir $out_dir
 
-proc report_timing {channel title} {
-  puts $channel $title
-  puts $channel "  wns_ps [format %.1f [sta::worst_slack -max -scene $::slow_scene]]"
-  puts $channel "  tns_ps [format %.1f [sta::total_negative_slack -max -scene $::slow_scene]]"
-  puts $channel "  failing_endpoints [sta::endpoint_violation_count max]"
-  puts $channel "  hold_wns_slow_ps [format %.1f [sta::worst_slack -min -scene $::slow_scene]]"
-  puts $channel "  hold_wns_fast_ps [format %.1f [sta::worst_slack -min -scene $::fast_scene]]"
-  puts $channel "  hold_failing_endpoints [sta::endpoint_violation_count min]"
-  flush $channel
-}
-
 # start state
 # The port delays count from the mean clock arrival, so the constraints are read
 # once the extracted clock nets are in, and the SPEF is read again after the
@@ -40,6 +29,22 @@ set report [open $report_file w]
 puts $report "round $round (sizes)"
 report_timing $report "before"
 puts $report "  slvt_pct [format %.1f [slvt_pct]]"
+
+# A start that meets the period leaves nothing to size: the round then writes
+# the database as it came and a marker, and the routing stage hands the
+# previous round's layout on unchanged.
+file delete $out_dir/unchanged
+if {[sta::worst_slack -max -scene $slow_scene] >= 0} {
+  puts $report "no endpoint fails at 940 ps, so the round changes nothing"
+  puts $report "cells_resized 0"
+  puts $report "cells_moved 0"
+  close $report
+  write_db $::env(OUT_ODB)
+  set handle [open $out_dir/unchanged w]
+  puts $handle "round $round: no endpoint failed at its start"
+  close $handle
+  exit
+}
 
 # sizes of one function
 # ASAP7 names a cell FUNCTIONxSIZE_ASAP7_75t_VT. The sizes that the flow keeps

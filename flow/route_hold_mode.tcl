@@ -92,6 +92,32 @@ foreach inst [$block getInsts] {
 # legal cell where it is.
 if {$hold_buffers > 0} {
   detailed_placement -incremental
+  # The incremental legalizer leaves a new cell that overlaps nothing where
+  # repair put it, in R0 even in a flipped row, where its rails meet the other
+  # supply: on the fourth pass 10 of 46 hold buffers shorted VDD to VSS and
+  # were cut off from both (sign-off's grid and LVS checks). Each new cell
+  # takes its row's orientation.
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
+  set reoriented 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $locations [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $row_orient $y]} {
+      utl::error FLW 968 "new cell [$inst getName] stands on no row (y = $y)"
+    }
+    # setOrient flips the cell about its origin, so it is put back in its row.
+    if {[$inst getOrient] ne [dict get $row_orient $y]} {
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      incr reoriented
+    }
+  }
+  puts $report "  cells_reoriented $reoriented"
   check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_route_hold_$mode.rpt
 }
 set moved {}
