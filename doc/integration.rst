@@ -3,7 +3,7 @@ Floro-VSU integration notes
 
 ``floro_vsu`` is delivered as a hardened flat block of 255.15 x 184.68 um with 20 SRAM macros inside, one instance per core cluster. Two revisions are handed over, the base revision at 980 ps and the ECO revision at 940 ps. They have the same outline, pins, macros, power grid, clock tree and scan chains, so either can be placed without a floorplan change. The ECO revision comes with the record of its ECO rounds. Ports and their behaviour are specified in *Floro-VSU interface*, and clocks, budgets and floorplan in *Floro-VSU specification*.
 
-The figures below come from the fourth pass of the flow (commit 6585003, run record *Fourth pass to GDS*) and its sign-off runs, on which neither revision is signed off.
+The figures below come from the fourth pass of the flow (commit 6585003, run record *Fourth pass to GDS*), completed by the post-route hold stage and the ECO rounds at commit e60228b (run record *Hold stage and ECO rounds on the fourth pass*), and from the sign-off runs of that layout. Both revisions' whole sign-off runs fail only the routing check, on one M3 Corner_Spacing marker, so neither revision is signed off.
 
 Hand-off views
 --------------
@@ -47,7 +47,7 @@ clk   308.3 ps 236.0 ps 197.4 ps
 pclk  76.7 ps  54.4 ps  42.6 ps
 ===== ======== ======== ========
 
-These are the means of sign-off's clock check on the fourth pass. The ECO revision keeps the tree and gives the same figures. The block's port registers lie within 12.7 ps of the mean at every corner.
+These are the means of sign-off's clock check on the fourth pass; after the hold stage the run read 308.4 ps at SS in both revisions. The ECO revision keeps the tree and gives the same figures. The block's port registers lie within 12.7 ps of the mean at every corner.
 
 ======================================================================== =========== ================ ================
 ports                                                                    clock       external maximum external minimum
@@ -62,7 +62,7 @@ every data port, shift mode                                              clk or 
 
 Chain 15 of the scan ports is timed on pclk, with 5.0 ns in func mode. In func mode each reset is bounded from its pin to the first synchronizer stage by one period of its own clock, with clock latency ignored, and has no hold check.
 
-A neighbour clocked earlier than the mean gives its paths into the block that much more time for setup and that much less for hold, and the reverse holds for its paths from the block. Hold on the inputs is the tight side. On the fourth pass two scan_in inputs miss hold at FF by up to 3.9 ps (scan_in[13] into a bank's return register), so until this is repaired the scan_in ports need a minimum input delay of 3.9 ps in place of 0.
+A neighbour clocked earlier than the mean gives its paths into the block that much more time for setup and that much less for hold, and the reverse holds for its paths from the block. Hold on the inputs is the tight side. The post-route hold stage repaired the fourth pass's miss on scan_in[13] (3.9 ps at FF), and sign-off finds hold met on every input at every corner with the minimum input delay of 0, so a neighbour may be clocked earlier than the mean only by the hold slack that its paths keep.
 
 A top-level analysis that reads the Liberty models gets the block's latency from the models' arcs and needs none of these figures. They are needed to balance the top-level tree and to budget the neighbours against the SDC views.
 
@@ -90,7 +90,7 @@ VDD 25, 75, 125, 175, 225 um 25, 75, 125, 175 um 20
 VSS 50, 100, 150, 200 um     50, 100, 150 um     12
 === ======================== =================== =====
 
-Each bump must feed only the M9 straps of its own net under its pad. Sign-off's IR analysis takes exactly these feeds (``signoff/floro_vsu_bumps.toml``, written by ``make bump-sources``), and any other arrangement needs an analysis of its own. On the fourth pass the static drop inside the block was 1.24% on VDD and 2.04% on VSS at SS in the base revision, and 1.28% and 2.11% in the ECO revision at 940 ps, against the specification's 3% a rail. These figures are estimates, because the SRAM power is modelled and not characterized. The drop above the bump sites belongs to the top level and adds to the block's, so the two levels must share the 3%.
+Each bump must feed only the M9 straps of its own net under its pad. Sign-off's IR analysis takes exactly these feeds (``signoff/floro_vsu_bumps.toml``, written by ``make bump-sources``), and any other arrangement needs an analysis of its own. After the hold stage the worst rail's static drop inside the block was 2.04% (12.9 mV) at SS in the base revision and 2.11% (13.3 mV) in the ECO revision at 940 ps (on the fourth pass before it, 1.24% on VDD and 2.04% on VSS, and 1.28% and 2.11%), against the specification's 3% a rail. These figures are estimates, because the SRAM power is modelled and not characterized. The drop above the bump sites belongs to the top level and adds to the block's, so the two levels must share the 3%.
 
 SRAM models
 -----------

@@ -4,34 +4,38 @@ Floro-VSU is the two-lane trilinear volume sampler of one core cluster of a 3D-o
 
 ![floorplan of floro_vsu](doc/images/floro_vsu_floorplan.png)
 
-The picture is the final layout of the fourth pass, drawn by the flow's final stage (`flow/floorplan_picture.tcl` and `.py`, run by `make final`): the SRAMs outlined and labelled, the standard cells coloured by unit and the clock trunk and upper tree levels in red. The routed picture of the same layout is `doc/images/floro_vsu_routed.png`.
+The picture is the final layout of the fourth pass after its hold stage, drawn by the flow's final stage (`flow/floorplan_picture.tcl` and `.py`, run by `make final`): the SRAMs outlined and labelled, the standard cells coloured by unit and the clock trunk and upper tree levels in red. The routed picture of the same layout is `doc/images/floro_vsu_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The figures below are from the fourth pass, the flow of commit 6585003 run from the floorplan stage on (synthesis reused), recorded in `runs/closure_fourth.rst`, and the whole `signoff run --record` of each revision on its final layout. The fourth pass fixed the third pass's scan-enable slew (the tree is now built after the clock gates are split) and its V1.S.2 marker (V1 keep-outs around the cells' own cuts while routing), and took clock insertion from 373.7 to 355.9 ps at SS. Two misses remain in the base revision: hold at FF by 3.9 ps on two endpoints reached from scan_in[13], and clock insertion delay at SS by 5.9 ps after four attempts. The post-route hold stage repaired the hold miss in its functional session, but its incremental routing was stopped for time, so the final layout was finished from the detailed-route database without its buffers. The ECO revision's Vt-swap round leaves 940 ps 19.7 ps short, and no sizing or buffering round has completed.
+The design is **not signed off**. Both whole sign-off runs below end `SIGNOFF FAIL` on one check alone, routing, for a single M3 Corner_Spacing marker that the hold stage's full reroute left between a scan-enable net and an output-stage net (the router's own check counted none); every other check of both revisions passes, setup and hold among them. The clock insertion delay at SS also misses its limit, by 5.4 ps after four clock trees. The figures are from the fourth pass (flow of commit 6585003 up to detailed routing, recorded in `runs/closure_fourth.rst`) completed by the post-route hold stage and the stages after it at commit e60228b (`runs/hold_eco_fourth.rst`), and from the whole `signoff run --record` of each revision on those final layouts. The hold stage closed the fourth pass's hold miss (-3.9 ps at FF, now met in both modes at every corner), and the ECO revision's Vt-swap round, which now also takes registers on the failing paths to SLVT, meets 940 ps in the flow's own extracted timing (+4.2 ps) without moving a cell.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, base | 980 ps at SS | setup +16.8 ps at SS, met in both modes at every corner; hold -3.9 ps at FF on 2 of 32,708 endpoints (fail, pending) | whole `signoff` run, fourth pass |
-| core clock, ECO | 940 ps at SS | setup -19.7 ps on 5 endpoints after 152 Vt swaps (fail, pending), hold as the base; frozen table, equivalence, period goal, power at 940 ps (142.2 mW) and IR (VDD 1.28%, VSS 2.11%) pass | whole `signoff` run with the ECO configuration, fourth pass |
-| throughput, random-offset workload | at least 1.3 samples a cycle | 1.929 on RTL and on the synthesized and final netlists | whole `signoff` run (bench, gatesim), fourth pass |
-| conflict-free latency | at most 18 cycles | 17 on RTL and on both netlists | whole `signoff` run (bench, gatesim), fourth pass |
-| equivalence, rtl, crossings, structure, LVS, grid, placement, power, mutants, coverage | signoff | pass | whole `signoff` run, fourth pass |
-| slew, capacitance and fanout | signoff | pass (scan-enable slew fixed) | whole `signoff` run, fourth pass |
-| DRC | no class beyond a stock block's | pass (V1.S.2 fixed) | whole `signoff` run, fourth pass |
-| static IR drop | 3% a rail | VDD 1.24%, VSS 2.04% (12.9 mV) (pass; power 137.6 mW on the workload) | whole `signoff` run, fourth pass |
-| clock insertion delay | 350 ps | 355.9 ps at SS (fail, pending after four attempts), 276.8 ps at TT, 235.0 ps at FF | `make clock-report`, fourth pass |
-| clock skew | 80 ps | 55.7 ps at SS, 47.1 at TT, 42.1 at FF | `make clock-report`, fourth pass |
+| core clock, base | 980 ps at SS | setup +17.8 ps, hold +6.1 ps, met in both modes at SS, TT and FF (pass) | whole `signoff` run, fourth pass with hold stage |
+| core clock, ECO | 940 ps at SS | setup +4.2 ps, hold +4.0 ps, met in both modes at SS, TT and FF (pass); frozen table, equivalence, period goal and power at 940 ps (142.2 mW) pass | whole `signoff` run with the ECO configuration, fourth pass with hold stage |
+| throughput, random-offset workload | at least 1.3 samples a cycle | 1.929 on RTL and on the synthesized and final netlists | whole `signoff` run (bench, gatesim) |
+| conflict-free latency | at most 18 cycles | 17 on RTL and on both netlists | whole `signoff` run (bench, gatesim) |
+| equivalence, rtl, crossings, structure, LVS, grid, placement, power, mutants, coverage | signoff | pass | whole `signoff` run, fourth pass with hold stage |
+| slew, capacitance and fanout | signoff | pass | whole `signoff` run, fourth pass with hold stage |
+| DRC | no class beyond a stock block's | pass; sign-off's routing check finds 1 M3 Corner_Spacing marker (fail, pending) | whole `signoff` run, fourth pass with hold stage |
+| static IR drop | 3% a rail | worst rail 2.04% (12.9 mV) in the base revision and 2.11% (13.3 mV) in the ECO revision at 940 ps (pass; power 137.6 mW on the workload) | whole `signoff` run, fourth pass with hold stage |
+| clock insertion delay | 350 ps | 355.4 ps at SS (fail, pending after four attempts), 276.4 ps at TT, 234.5 ps at FF | `make clock-report`, fourth pass with hold stage |
+| clock skew | 80 ps | 55.4 ps at SS, 46.8 at TT, 41.8 at FF | `make clock-report`, fourth pass with hold stage |
 | four-state reset simulation | no unknown control output after reset | pass, 1,987 clk cycles (RTL) | `make four-state` |
-| scan shift through every chain | all 16 chains | pass, 2,071 bits on the final netlist | `make scan-sim`, fourth pass |
+| scan shift through every chain | all 16 chains | pass, 2,071 bits on the final netlist | `make scan-sim`, fourth pass with hold stage |
 | arbiter tag invariants | assertions hold | pass, 6 runs, widest candidate span 6 beats | `make tag-check` |
-| SLVT share | at most 25% of cells | 15.7% of 117,622 cells (base), 15.9% after the ECO round | `make vt-mix` and the ECO round report, fourth pass |
+| SLVT share | at most 25% of cells | 15.7% of 117,668 cells (base), 15.8% after the ECO round | `make vt-mix` and the ECO round report, fourth pass with hold stage |
 | starting utilization | 46% | 46.4% at the floorplan; 53.2% of the core with macros in the final layout | `make floorplan-check`, `make utilization` |
 | die area | at most 47,200 um2 | 47,121.1 um2 | locked goal, whole `signoff` run |
-| routing | no overflow, no marker | 0 overflow, 0 markers, 0 unrouted nets | fourth pass |
-| ECO disturbance | at most 3% of cells changed, 1% moved | 152 changed (0.13%), none moved (pass) | ECO round report and `make eco-disturbance`, fourth pass |
+| routing | no overflow, no marker | 0 overflow; the router reports 0 markers and 0 unrouted nets, sign-off's routing check 1 Corner_Spacing marker on M3 (fail, pending) | fourth pass (global and detailed route), hold stage, whole `signoff` runs |
+| ECO disturbance | at most 3% of cells changed, 1% moved | 148 changed (0.13%), none moved (pass) | `make eco-disturbance`, fourth pass with hold stage |
 
-The fourth pass ran as `make detail_route`, then `make final` up to the hold stage, then the finish stage, the stream-out, the pictures, the ECO round, both sign-off runs, the project's checks and the views by hand with the Makefile's commands, because the hold stage was stopped. `make signoff` has not yet run as one target from an empty `build/`. `signoff run --release` on the fourth pass's layouts, with nothing open allowed, ended `SIGNOFF FAIL floro_vsu (not signed off): 28 passed; failed: slack` and `SIGNOFF FAIL floro_vsu_eco (not signed off): 29 passed; failed: slack`, so release 1.0 is not declared. The first three passes and their sign-off runs are recorded in `runs/`, and `runs/signoff.csv` holds the figures of both revisions' whole runs.
+The flow ran as `make detail_route` and `make final` on the fourth pass and, in this run, `make final` again from the hold stage (the stages before it were up to date), `make eco`, both sign-off runs side by side and the project's checks and views with the Makefile's targets. `make signoff` has not yet run as one target from an empty `build/`. Release 1.0 is not declared: `signoff run --release` has not run on these layouts, and the routing marker would fail it. The earlier passes and their sign-off runs are recorded in `runs/`, and `runs/signoff.csv` holds the figures of both revisions' whole runs.
+
+### Post-route hold stage
+
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), legalizes the new cells and gives them their rows' orientation, and routes again. On the fourth pass it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift) in the flow's own extracted timing; setup at 980 ps went from +16.8 to +17.8 ps. The incremental detailed route of the 98 changed nets alone stopped three times with DRT-1231 on pins of nets that the repair had not touched, so the stage destroys every wire and routes the whole block from its guides (`flow/incremental_route.tcl`): 67 minutes, 0 markers, with a peak of 47.6 GB at 8 threads, which is this machine's limit.
 
 ## RTL freeze
 
@@ -39,13 +43,16 @@ The RTL is frozen as it stands at commit dae00a8 and is unchanged since. The rou
 
 ## ECO revision
 
-The ECO revision starts from the routed base database (`make eco`, `eco/round.tcl`). Its first round swaps LVT cells for their SLVT twins on every path that misses 940 ps by less than a 5 ps margin, walking each path from the endpoint back to the launching register, and returns a swapped cell to LVT if its path then misses hold. The twins share one layout apart from the implant, so no cell moves and no wire changes. Sign-off runs the revision with `signoff/floro_vsu_eco.toml`, which holds the same limits, the 940 ps clock, a goal of a period of at most 0.94 ns (seen to fail on the base database: `fail period_ns: 0.98 (at most 0.94)`) and a frozen table against the base database. `make eco-disturbance` compares the two databases cell by cell against the 3% and 1% caps, and `make eco-views` writes the revision's hand-off views. On the fourth pass the round swapped 152 cells and took 940 ps from -23.2 to -19.7 ps on five interpolator paths. A round that sizes cells and adds buffers was tried on the third pass's layout but is not part of the repository: its estimate made 940 ps worse (-12.7 to -16.5 ps), and its incremental routing needed the full router's memory and did not complete beside the other runs.
+The ECO revision starts from the routed base database (`make eco`, `eco/`). Round 1 (`eco/round.tcl`) swaps LVT cells for their SLVT twins on every path that misses 940 ps by less than a 5 ps margin, walking each path from the endpoint back to the launching register, both registers included, and returns a swapped cell to LVT if its path then misses hold. A twin shares its cell's layout apart from the implant, so no cell moves, no wire changes, and a register keeps its place, its clock and scan pins and its name. Round 2 (`eco/size.tcl`, `eco/route.tcl`) tries every other size of each cell on the paths still failing, keeps a size only if the worst slack (then the total) improves on the extracted wires with hold no worse, legalizes with registers and frozen cells locked, and routes the block again. When round 1 leaves no endpoint failing, round 2 changes nothing and round 1's layout is the revision's. Each round reports setup, hold at FF in both modes and the cells changed and moved (`build/eco/round1/round1.rpt`, `build/eco/round2/round2.rpt`). Sign-off runs the revision with `signoff/floro_vsu_eco.toml`, which holds the same limits, the 940 ps clock, a goal of a period of at most 0.94 ns (seen to fail on the base database: `fail period_ns: 0.98 (at most 0.94)`) and a frozen table against the base database. `make eco-round1-equiv` proves round 1's netlist equal to the synthesized one with the command's own check, `make eco-disturbance` compares the two databases cell by cell against the 3% and 1% caps, and `make eco-views` writes the revision's hand-off views.
+
+On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them registers, and took 940 ps from -22.2 ps (17 endpoints) to +4.2 ps in the flow's extracted timing, with hold at FF +2.7 ps in both modes, so round 2 changed nothing. Round 2's sizing was tried on the fourth pass's earlier database, before round 1 took registers: on the extracted wires it took -19.7 to -14.5 ps in two passes, before legalization, and it was neither routed nor signed off. No round has added buffers, since none was needed once the registers took their twins.
 
 ## Open items
 
-- Hold misses by 3.9 ps at FF on two endpoints from scan_in[13] after detailed routing. The hold stage's incremental routing must be made to run in less memory, or run with the machine to itself.
-- Clock insertion delay is 355.9 ps at SS against 350 ps after four trees (`runs/clock_tree_fourth.rst`). The far gated registers sit behind about twelve buffer stages of 25 to 35 ps each.
-- The ECO revision misses 940 ps by 19.7 ps after its Vt-swap round and needs sizing and buffering rounds whose incremental routing fits the machine.
+- One M3 Corner_Spacing marker at (222.435, 53.022) um between `scan_en_tree_1_323_net` and `u_output/g_lane[1].product[18]`, left by the hold stage's full reroute and found only by sign-off's routing check, fails both revisions' sign-off. It needs a local repair of the two nets' wires.
+- Clock insertion delay is 355.4 ps at SS against 350 ps after four trees (`runs/clock_tree_fourth.rst`). The far gated registers sit behind about twelve buffer stages of 25 to 35 ps each.
+- The hold stage's full detailed route peaks at 47.6 GB at 8 threads, at the limit of this machine's 48 GB, and nothing of size can run beside it. Why the incremental route stops on DRT-1231 was not found.
+- Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - The design is about twice the plan's cell estimate. The specification's size section records the count by unit.
 
@@ -77,9 +84,10 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 | `make floorplan-check`, `make scan-sim` | floorplan and scan targets, scan shift through every chain |
 | `make four-state`, `make vt-mix`, `make utilization`, `make clock-report` | four-state reset simulation, Vt mix, utilization, clock insertion, skew and slew |
 | `make tag-check` | the corner arbiter's tag invariants (a live entry's tag modulo 8 equals its index, and a bank's two candidates are at most seven beats apart), asserted inside the RTL in the workload, backpressure and four conflicts runs |
-| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), about 4.5 hours on 15 cores, including the post-route hold stage |
-| `make eco`, `make eco-disturbance`, `make eco-views` | the ECO round on the final base database (`build/eco/final/`), its disturbance check and its hand-off views |
-| `make signoff` | the flow to GDS and the ECO round, the whole `signoff` runs of both revisions side by side with `--record`, the project's own checks and the hand-off views of both (run in parts in the fourth pass, not as one target) |
+| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), about 5.5 hours on 15 cores, including the post-route hold stage (about 100 minutes) |
+| `make eco-size`, `make eco` | the ECO rounds on the final base database up to round 2's sizing, and then round 2's routing (`build/eco/round1/`, `round2/`, `final/`) |
+| `make eco-round1-equiv`, `make eco-disturbance`, `make eco-views` | round 1's equivalence check, the disturbance check and the revision's hand-off views |
+| `make signoff` | the flow to GDS and the ECO rounds, the whole `signoff` runs of both revisions side by side with `--record`, the project's own checks and the hand-off views of both (run in parts so far, not as one target) |
 | `python3 model/vsu_cycle.py` | the cycle model's throughput figures |
 
 Each flow stage is skipped when the content of its inputs is unchanged (hash stamps in `build/flow/stamps/`). The thread count is fixed in the Makefile so that runs repeat.
