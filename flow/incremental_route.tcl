@@ -35,10 +35,11 @@ proc destroy_all_wires {} {
 proc route_again {drc_file log_file} {
   file delete $drc_file
   set keepouts [add_v1_keepouts]
+  # tee runs its command without this procedure's variables, so the command
+  # is built as a list (in braces the report went to a file named '$drc_file').
   set failed [catch {
-    tee -file $log_file {
-      detailed_route -output_drc $drc_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-    }
+    tee -file $log_file [list detailed_route -output_drc $drc_file -drc_report_iter_step 10 \
+      -droute_end_iter 30 -verbose 1]
   } message]
   foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
