@@ -109,6 +109,7 @@ Setup at 940 ps (+4.2 ps, the flow's own figure too) and hold (+4.0 ps) pass in 
 Not run or not completed
 ------------------------
 
+- The stage's own marker count. The router's DRC report of this run went to a file named ``$drc_file`` in the checkout, because ``tee`` ran the router's command without the calling procedure's variables, so the stage read no report; the router's log (``Number of violations = 0``) stands in for it. The command is now passed as a list (commit 70187f5), which has not run yet.
 - ``make signoff`` as one target from an empty ``build/``. This run reused the fourth pass's stages up to detailed routing and ran the rest with the Makefile's targets, as listed above.
 - ``make eco-round1-equiv``. Round 2 changed nothing, so round 1's netlist is the revision's final netlist, which the whole ECO run proved equal to the synthesized one.
 - Round 2's routing (``eco/route.tcl``) has not run on any database, and its sizing has run only as the trial above.
