@@ -29,7 +29,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export VSU_CLK_PERIOD_PS := 940
 
 # later stages, run in this order once their scripts are committed
-LATER := scan_swap place scan_stitch repair detail_place cts global_route detail_route route_hold finish
+LATER := scan_swap place scan_stitch repair detail_place cts global_route detail_route route_hold route_repair finish
 BUILT := synth floorplan pdn $(shell for stage in $(LATER); do [ -f flow/$$stage.tcl ] || break; echo $$stage; done)
 
 .PHONY: all synth floorplan pdn $(LATER) gds final clock-report ci-place early floorplan-check scan-sim bump-sources four-state tag-check vt-mix utilization signoff function ci clean
@@ -95,10 +95,18 @@ route_hold: detail_route
 	  -- env IN_ODB=$(DB)/5_3_route.odb OUT_ODB=$(DB)/5_4_hold.odb REPORT_DIR=$(REPORTS) \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_hold.tcl
 
-finish: route_hold
+# Wire ends that the repair table names get a new extension, to clear markers
+# that the router's own count missed (flow/route_repair.table says which and
+# why); no cell moves and no other wire changes.
+route_repair: route_hold
+	@$(STAGE) route_repair $(DB)/5_5_repair.odb $(DB)/5_4_hold.odb flow/route_repair.tcl flow/route_repair.table \
+	  -- env IN_ODB=$(DB)/5_4_hold.odb OUT_ODB=$(DB)/5_5_repair.odb REPORT_DIR=$(REPORTS) REPAIR_TABLE=flow/route_repair.table \
+	    $(OPENROAD) flow/route_repair.tcl
+
+finish: route_repair
 	@mkdir -p $(FINAL)
-	@$(STAGE) finish $(FINAL)/floro_vsu.odb $(DB)/5_4_hold.odb flow/finish.tcl $(COMMON) \
-	  -- env IN_ODB=$(DB)/5_4_hold.odb OUT_ODB=$(FINAL)/floro_vsu.odb REPORT_DIR=$(REPORTS) \
+	@$(STAGE) finish $(FINAL)/floro_vsu.odb $(DB)/5_5_repair.odb flow/finish.tcl $(COMMON) \
+	  -- env IN_ODB=$(DB)/5_5_repair.odb OUT_ODB=$(FINAL)/floro_vsu.odb REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) flow/finish.tcl
 
 # The stream follows the flow's own merge. The technology file's LEF paths count
