@@ -3,7 +3,7 @@ Floro-VSU integration notes
 
 ``floro_vsu`` is delivered as a hardened flat block of 255.15 x 184.68 um with 20 SRAM macros inside, one instance per core cluster. Two revisions are handed over, the base revision at 980 ps and the ECO revision at 940 ps. They have the same outline, pins, macros, power grid, clock tree and scan chains, so either can be placed without a floorplan change. The ECO revision comes with the record of its ECO rounds. Ports and their behaviour are specified in *Floro-VSU interface*, and clocks, budgets and floorplan in *Floro-VSU specification*.
 
-The figures below come from the fourth pass of the flow (commit 6585003, run record *Fourth pass to GDS*), completed by the post-route hold stage and the ECO rounds at commit e60228b (run record *Hold stage and ECO rounds on the fourth pass*), and from the sign-off runs of that layout. Both revisions' whole sign-off runs fail only the routing check, on one M3 Corner_Spacing marker, so neither revision is signed off.
+The figures below come from the fourth pass of the flow (commit 6585003, run record *Fourth pass to GDS*), completed by the post-route hold stage and the ECO rounds at commit e60228b (run record *Hold stage and ECO rounds on the fourth pass*) and by the routing-repair stage at commit ad8b1f4 (run record *Routing repair and release runs, fourth pass*), and from the sign-off runs of that layout. The repair changed one wire end of a scan-enable net by 7 nm and no timing figure below. Both revisions pass ``signoff run --release``; release 1.0 is commit b124655.
 
 Hand-off views
 --------------

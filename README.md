@@ -4,38 +4,46 @@ Floro-VSU is the two-lane trilinear volume sampler of one core cluster of a 3D-o
 
 ![floorplan of floro_vsu](doc/images/floro_vsu_floorplan.png)
 
-The picture is the final layout of the fourth pass after its hold stage, drawn by the flow's final stage (`flow/floorplan_picture.tcl` and `.py`, run by `make final`): the SRAMs outlined and labelled, the standard cells coloured by unit and the clock trunk and upper tree levels in red. The routed picture of the same layout is `doc/images/floro_vsu_routed.png`.
+The picture is the final layout of the fourth pass after its hold stage and routing repair, drawn by the flow's final stage (`flow/floorplan_picture.tcl` and `.py`, run by `make final`): the SRAMs outlined and labelled, the standard cells coloured by unit and the clock trunk and upper tree levels in red. The routed picture of the same layout is `doc/images/floro_vsu_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both whole sign-off runs below end `SIGNOFF FAIL` on one check alone, routing, for a single M3 Corner_Spacing marker that the hold stage's full reroute left between a scan-enable net and an output-stage net (the router's own check counted none); every other check of both revisions passes, setup and hold among them. The clock insertion delay at SS also misses its limit, by 5.4 ps after four clock trees. The figures are from the fourth pass (flow of commit 6585003 up to detailed routing, recorded in `runs/closure_fourth.rst`) completed by the post-route hold stage and the stages after it at commit e60228b (`runs/hold_eco_fourth.rst`), and from the whole `signoff run --record` of each revision on those final layouts. The hold stage closed the fourth pass's hold miss (-3.9 ps at FF, now met in both modes at every corner), and the ECO revision's Vt-swap round, which now also takes registers on the failing paths to SLVT, meets 940 ps in the flow's own extracted timing (+4.2 ps) without moving a cell.
+**Both revisions are signed off.** `signoff run --release` gives `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`), on the layouts that the flow and the ECO rounds of commit b124655 build. Release 1.0 is commit b124655 (see *Release 1.0* below). One of the project's own checks still misses: the clock insertion delay at SS is 355.4 ps against 350 ps after four clock trees, and it stays in `signoff/pending`. The figures are from the fourth pass (flow of commit 6585003 up to detailed routing, `runs/closure_fourth.rst`), completed by the post-route hold stage, the routing-repair stage and the stages after them at commit ad8b1f4, and from the release run of each revision (`runs/repair_release_fourth.rst`). The routing-repair stage cleared the one M3 corner-spacing marker that the hold stage's full route had left, which was the last check failing in both revisions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, base | 980 ps at SS | setup +17.8 ps, hold +6.1 ps, met in both modes at SS, TT and FF (pass) | whole `signoff` run, fourth pass with hold stage |
-| core clock, ECO | 940 ps at SS | setup +4.2 ps, hold +4.0 ps, met in both modes at SS, TT and FF (pass); frozen table, equivalence, period goal and power at 940 ps (142.2 mW) pass | whole `signoff` run with the ECO configuration, fourth pass with hold stage |
-| throughput, random-offset workload | at least 1.3 samples a cycle | 1.929 on RTL and on the synthesized and final netlists | whole `signoff` run (bench, gatesim) |
-| conflict-free latency | at most 18 cycles | 17 on RTL and on both netlists | whole `signoff` run (bench, gatesim) |
-| equivalence, rtl, crossings, structure, LVS, grid, placement, power, mutants, coverage | signoff | pass | whole `signoff` run, fourth pass with hold stage |
-| slew, capacitance and fanout | signoff | pass | whole `signoff` run, fourth pass with hold stage |
-| DRC | no class beyond a stock block's | pass; sign-off's routing check finds 1 M3 Corner_Spacing marker (fail, pending) | whole `signoff` run, fourth pass with hold stage |
-| static IR drop | 3% a rail | worst rail 2.04% (12.9 mV) in the base revision and 2.11% (13.3 mV) in the ECO revision at 940 ps (pass; power 137.6 mW on the workload) | whole `signoff` run, fourth pass with hold stage |
-| clock insertion delay | 350 ps | 355.4 ps at SS (fail, pending after four attempts), 276.4 ps at TT, 234.5 ps at FF | `make clock-report`, fourth pass with hold stage |
-| clock skew | 80 ps | 55.4 ps at SS, 46.8 at TT, 41.8 at FF | `make clock-report`, fourth pass with hold stage |
+| core clock, base | 980 ps at SS | setup +17.8 ps, hold +6.1 ps, met in both modes at SS, TT and FF (pass) | release run, base revision |
+| core clock, ECO | 940 ps at SS | setup +4.2 ps, hold +4.0 ps, met in both modes at SS, TT and FF (pass); frozen table, equivalence, period goal and power at 940 ps (142.2 mW) pass | release run, ECO revision |
+| throughput, random-offset workload | at least 1.3 samples a cycle | 1.929 on RTL and on the synthesized and final netlists | release runs (bench, gatesim) |
+| conflict-free latency | at most 18 cycles | 17 on RTL and on both netlists | release runs (bench, gatesim) |
+| equivalence, rtl, crossings, structure, LVS, grid, placement, power, mutants, coverage | signoff | pass | release runs |
+| slew, capacitance and fanout | signoff | pass | release runs |
+| DRC | no class beyond a stock block's | pass | release runs |
+| routing | no overflow, no marker | 0 overflow; sign-off's routing check 0 markers, 0 opens, 0 shorts (pass) | fourth pass (global route), release runs |
+| static IR drop | 3% a rail | worst rail 2.04% (12.9 mV) in the base revision and 2.11% (13.3 mV) in the ECO revision at 940 ps (pass; power 137.6 mW on the workload) | release runs |
+| clock insertion delay | 350 ps | 355.4 ps at SS (fail, pending after four attempts), 276.4 ps at TT, 234.5 ps at FF | `make clock-report`, final layout |
+| clock skew | 80 ps | 55.4 ps at SS, 46.8 at TT, 41.8 at FF | `make clock-report`, final layout |
 | four-state reset simulation | no unknown control output after reset | pass, 1,987 clk cycles (RTL) | `make four-state` |
-| scan shift through every chain | all 16 chains | pass, 2,071 bits on the final netlist | `make scan-sim`, fourth pass with hold stage |
+| scan shift through every chain | all 16 chains | pass, 2,071 bits on the final netlist | `make scan-sim`, final layout |
 | arbiter tag invariants | assertions hold | pass, 6 runs, widest candidate span 6 beats | `make tag-check` |
-| SLVT share | at most 25% of cells | 15.7% of 117,668 cells (base), 15.8% after the ECO round | `make vt-mix` and the ECO round report, fourth pass with hold stage |
+| SLVT share | at most 25% of cells | 15.7% of 117,668 cells (base), 15.8% after the ECO round | `make vt-mix` and the ECO round report |
 | starting utilization | 46% | 46.4% at the floorplan; 53.2% of the core with macros in the final layout | `make floorplan-check`, `make utilization` |
-| die area | at most 47,200 um2 | 47,121.1 um2 | locked goal, whole `signoff` run |
-| routing | no overflow, no marker | 0 overflow; the router reports 0 markers and 0 unrouted nets, sign-off's routing check 1 Corner_Spacing marker on M3 (fail, pending) | fourth pass (global and detailed route), hold stage, whole `signoff` runs |
-| ECO disturbance | at most 3% of cells changed, 1% moved | 148 changed (0.13%), none moved (pass) | `make eco-disturbance`, fourth pass with hold stage |
+| die area | at most 47,200 um2 | 47,121.1 um2 | locked goal, release runs |
+| ECO disturbance | at most 3% of cells changed, 1% moved | 148 changed (0.13%), none moved (pass) | `make eco-disturbance` |
 
-The flow ran as `make detail_route` and `make final` on the fourth pass and, in this run, `make final` again from the hold stage (the stages before it were up to date), `make eco`, both sign-off runs side by side and the project's checks and views with the Makefile's targets. `make signoff` has not yet run as one target from an empty `build/`. Release 1.0 is not declared: `signoff run --release` has not run on these layouts, and the routing marker would fail it. The earlier passes and their sign-off runs are recorded in `runs/`, and `runs/signoff.csv` holds the figures of both revisions' whole runs.
+"Final layout" is the base revision's, after the routing repair. The flow ran as `make detail_route` and `make final` on the fourth pass and, in this run, `make route_hold` and `make final` again from the hold stage (the stages before it were up to date; the hold stage wrote the same database byte for byte), `make eco`, both release runs and the project's checks and views with the Makefile's targets. `make signoff` has not run as one target from an empty `build/`: the flow takes about 5.5 hours here and the sign-off runs 45 minutes more. The earlier passes and their sign-off runs are recorded in `runs/`, and `runs/signoff.csv` holds the figures of both revisions' whole runs, which the release runs found within 2%.
+
+### Release 1.0
+
+Release 1.0 is commit b124655: its RTL (frozen at dae00a8), constraints, flow, ECO rounds and sign-off configuration build the two layouts that the release runs signed off, `SIGNOFF PASS floro_vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for the base revision and `SIGNOFF PASS floro_vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for the ECO revision. Later commits change records and documents only. Open at the release: the clock insertion delay at SS (above and under *Open items*), the unrun `make signoff` from an empty `build/`, and the weaknesses listed under *Open items*.
 
 ### Post-route hold stage
 
-`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), legalizes the new cells and gives them their rows' orientation, and routes again. On the fourth pass it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift) in the flow's own extracted timing; setup at 980 ps went from +16.8 to +17.8 ps. The incremental detailed route of the 98 changed nets alone stopped three times with DRT-1231 on pins of nets that the repair had not touched, so the stage destroys every wire and routes the whole block from its guides (`flow/incremental_route.tcl`): 67 minutes, 0 markers, with a peak of 47.6 GB at 8 threads, which is this machine's limit.
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), legalizes the new cells and gives them their rows' orientation, and routes again. On the fourth pass it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift) in the flow's own extracted timing; setup at 980 ps went from +16.8 to +17.8 ps. The incremental detailed route of the 98 changed nets alone stopped three times with DRT-1231 on pins of nets that the repair had not touched, so the stage destroys every wire and routes the whole block from its guides (`flow/incremental_route.tcl`): 67 to 73 minutes, 0 markers in the router's count, with a peak of 47.6 GB at 8 threads, which is this machine's limit. Run twice at 8 threads, the stage wrote the same database byte for byte.
+
+### Routing repair
+
+The hold stage's full route left one M3 corner-spacing marker that the router's own count missed and sign-off's routing check found: the M3 boxes of two vias on neighbouring tracks, of a scan-enable net and an output-stage net, came 18 nm apart in x and 2 nm in y against a 20 nm corner spacing. The router offers no local reroute here (a trial with the two nets' wires destroyed assigned tracks to every net again and reached 42 GB before its first pass), so `make final` runs a repair stage after the hold stage (`flow/route_repair.tcl`). It reads a table of wire ends (`flow/route_repair.table`, one line each, with its reason), gives each its new extension through a DEF round trip of the named nets, and checks with the router's checker within 2 um of each entry: a marker must name the net before the change (else the entry is stale) and none after it, in a session of its own (else the stage fails and writes no database). The one entry takes the scan-enable net's M3 wire 21 nm past its via's centre instead of 9, which moves the metal's end 7 nm lower, so that the two boxes run side by side for 5 nm at the tracks' 18 nm spacing. The checks were seen to fail with the extension left at the router's default and with the repaired database as input. The table belongs to this route: a change before the stage that moves these wires makes its entry stale, and the stage then stops.
 
 ## RTL freeze
 
@@ -49,9 +57,10 @@ On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them re
 
 ## Open items
 
-- One M3 Corner_Spacing marker at (222.435, 53.022) um between `scan_en_tree_1_323_net` and `u_output/g_lane[1].product[18]`, left by the hold stage's full reroute and found only by sign-off's routing check, fails both revisions' sign-off. It needs a local repair of the two nets' wires.
 - Clock insertion delay is 355.4 ps at SS against 350 ps after four trees (`runs/clock_tree_fourth.rst`). The far gated registers sit behind about twelve buffer stages of 25 to 35 ps each.
 - The hold stage's full detailed route peaks at 47.6 GB at 8 threads, at the limit of this machine's 48 GB, and nothing of size can run beside it. Why the incremental route stops on DRT-1231 was not found.
+- The router's own count missed the corner-spacing marker that sign-off found after the hold stage's route. The repair stage fixes that marker by a table entry tied to this route; a new route would need the sign-off routing check again and, for any marker it finds, a new entry.
+- `make signoff` has not run as one target from an empty `build/` (about 6.5 hours here); every stage has run from the Makefile's targets, in parts.
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - The design is about twice the plan's cell estimate. The specification's size section records the count by unit.
@@ -84,7 +93,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 | `make floorplan-check`, `make scan-sim` | floorplan and scan targets, scan shift through every chain |
 | `make four-state`, `make vt-mix`, `make utilization`, `make clock-report` | four-state reset simulation, Vt mix, utilization, clock insertion, skew and slew |
 | `make tag-check` | the corner arbiter's tag invariants (a live entry's tag modulo 8 equals its index, and a bank's two candidates are at most seven beats apart), asserted inside the RTL in the workload, backpressure and four conflicts runs |
-| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), about 5.5 hours on 15 cores, including the post-route hold stage (about 100 minutes) |
+| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), about 5.5 hours on 15 cores, including the post-route hold stage (about 100 minutes) and the routing repair (under a minute) |
 | `make eco-size`, `make eco` | the ECO rounds on the final base database up to round 2's sizing, and then round 2's routing (`build/eco/round1/`, `round2/`, `final/`) |
 | `make eco-round1-equiv`, `make eco-disturbance`, `make eco-views` | round 1's equivalence check, the disturbance check and the revision's hand-off views |
 | `make signoff` | the flow to GDS and the ECO rounds, the whole `signoff` runs of both revisions side by side with `--record`, the project's own checks and the hand-off views of both (run in parts so far, not as one target) |
