@@ -58,13 +58,14 @@ pdn: floorplan
 	  -- env IN_ODB=$(DB)/2_floorplan.odb OUT_ODB=$(DB)/3_pdn.odb REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) flow/pdn.tcl
 
-# later stages: target, the stage before, script, input and output database
+# later stages: target, the stage before, script, input and output database,
+# and the thread count where it is not the default
 define later_stage
 $(1): $(2)
 	@test -f flow/$(3).tcl || { echo "flow/$(3).tcl is not written yet" >&2; exit 1; }
 	@$$(STAGE) $(1) $$(DB)/$(5) $$(DB)/$(4) flow/$(3).tcl $$(COMMON) \
 	  -- env IN_ODB=$$(DB)/$(4) OUT_ODB=$$(DB)/$(5) REPORT_DIR=$$(REPORTS) \
-	    $$(OPENROAD) flow/$(3).tcl
+	    openroad -exit -no_init -threads $(or $(6),$$(THREADS)) flow/$(3).tcl
 endef
 $(eval $(call later_stage,scan_swap,pdn,scan_swap,3_pdn.odb,3_scan.odb))
 $(eval $(call later_stage,place,scan_swap,place,3_scan.odb,4_1_gpl.odb))
@@ -72,7 +73,8 @@ $(eval $(call later_stage,scan_stitch,place,scan_stitch,4_1_gpl.odb,4_2_stitch.o
 $(eval $(call later_stage,repair,scan_stitch,repair,4_2_stitch.odb,4_3_repair.odb))
 $(eval $(call later_stage,detail_place,repair,detail_place,4_3_repair.odb,4_4_dpl.odb))
 $(eval $(call later_stage,cts,detail_place,cts,4_4_dpl.odb,5_1_cts.odb))
-$(eval $(call later_stage,global_route,cts,global_route,5_1_cts.odb,5_2_grt.odb))
+# Pin access, the longest step of the global-route stage, runs on every thread.
+$(eval $(call later_stage,global_route,cts,global_route,5_1_cts.odb,5_2_grt.odb,12))
 
 # Detailed routing is most of the run time, so it gets more threads than the
 # other stages, again fixed so that it repeats. Its memory grows with the

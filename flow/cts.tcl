@@ -6,6 +6,14 @@ set slow_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ss|
 set fast_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ff|fast|bc}] 0]
 set report_file $::env(REPORT_DIR)/cts.rpt
 
+# step times for the report
+set step_times {}
+proc timed {label body} {
+  set step_start [clock milliseconds]
+  uplevel 1 $body
+  lappend ::step_times [format "  %s %.0f" $label [expr {([clock milliseconds] - $step_start) / 1000.0}]]
+}
+
 proc slvt_pct {} {
   set cells 0
   set slvt 0
@@ -208,8 +216,10 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx16f_ASAP7_75t_SL
 # Only the port nets get a tree, so the gates' output nets are left to the
 # gates and the gates are balanced as sinks against the register leaves.
-clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer -clk_nets {clk pclk} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+timed tree {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer -clk_nets {clk pclk} \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+}
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -380,12 +390,12 @@ read_constraints
 estimate_parasitics -placement
 
 # The clones load their gates' enable nets.
-repair_design -slew_margin 10 -cap_margin 10
+timed repair_design {repair_design -slew_margin 10 -cap_margin 10}
 
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+timed repair_setup {repair_timing -setup -repair_tns 100}
+timed repair_hold {repair_timing -hold -hold_margin 10}
 
-detailed_placement
+timed legalize {detailed_placement}
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_cts.rpt
 estimate_parasitics -placement
 
@@ -395,6 +405,8 @@ puts $report "slvt_pct [format %.1f [slvt_pct]]"
 report_timing_at 980 $report
 report_timing_at 940 $report
 puts $report "runtime_s [expr {[clock seconds] - $start}]"
+puts $report "step_seconds"
+puts $report [join $step_times \n]
 close $report
 report_clock_skew -setup -scenes $slow_scene >> $report_file
 report_clock_skew -hold -scenes $fast_scene >> $report_file

@@ -5,6 +5,14 @@ set slow_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ss|
 set fast_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ff|fast|bc}] 0]
 set report_file $::env(REPORT_DIR)/global_route.rpt
 
+# step times for the report
+set step_times {}
+proc timed {label body} {
+  set step_start [clock milliseconds]
+  uplevel 1 $body
+  lappend ::step_times [format "  %s %.0f" $label [expr {([clock milliseconds] - $step_start) / 1000.0}]]
+}
+
 proc report_timing_at {period channel} {
   set ::env(VSU_CLK_PERIOD_PS) $period
   read_constraints
@@ -81,8 +89,8 @@ foreach name {test_mode scan_en} {
 }
 detailed_placement
 
-pin_access
-tee -quiet -variable route_log {global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose}
+timed pin_access {pin_access}
+timed global_route {tee -quiet -variable route_log {global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose}}
 puts $route_log
 set first_overflow [overflow $route_log]
 
@@ -100,11 +108,11 @@ read_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
-tee -quiet -variable route_log {global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt -verbose}
+timed repair_design {repair_design -slew_margin 10 -cap_margin 10}
+timed repair_setup {repair_timing -setup -repair_tns 100}
+timed repair_hold {repair_timing -hold -hold_margin 10}
+timed legalize {detailed_placement}
+timed incremental_route {tee -quiet -variable route_log {global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt -verbose}}
 puts $route_log
 set final_overflow [overflow $route_log]
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_grt.rpt
@@ -121,6 +129,8 @@ puts $report "overflow $final_overflow"
 report_timing_at 980 $report
 report_timing_at 940 $report
 puts $report "runtime_s [expr {[clock seconds] - $start}]"
+puts $report "step_seconds"
+puts $report [join $step_times \n]
 close $report
 report_checks -path_delay max -scenes $slow_scene -group_path_count 5 -fields {fanout capacitance slew} >> $report_file
 report_checks -path_delay min -scenes $fast_scene -group_path_count 3 -fields {fanout capacitance slew} >> $report_file

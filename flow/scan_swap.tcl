@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
   set enable [$inst findITerm SE]
   set old_net [$enable getNet]
   if {$old_net ne "NULL" && $old_net ne $scan_enable} {
-    lappend tie_nets $old_net
+    lappend tie_nets [$old_net getName]
   }
   $enable disconnect
   $enable connect $scan_enable
@@ -110,8 +110,12 @@ foreach inst [$block getInsts] {
 }
 
 # tie cells left without a load
+# The nets go by name, since sorting the objects themselves orders them by
+# their addresses, which change from run to run, and the order of the removals
+# decides the ids that later stages get for their new objects.
 set removed_ties 0
-foreach net [lsort -unique $tie_nets] {
+foreach name [lsort -unique $tie_nets] {
+  set net [$block findNet $name]
   set loads 0
   set driver ""
   foreach iterm [$net getITerms] {

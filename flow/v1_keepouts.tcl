@@ -1,10 +1,15 @@
 # v1 keep-outs
-# Each cell's own V1 cut gets a V1 blockage 5 nm larger on every side while
-# the router runs. The technology LEF gives V1 only an 18 nm spacing, so the
-# router can put a via 20 nm corner to corner from a cut inside ICGx8DC, where
-# the rule manual asks 23 nm between two cuts with M2 end caps (V1.S.2). From
-# 18 nm off a 5 nm blockage the nearest corner lies 23.5 nm away, and a wider
-# blockage would also push away the router's normal 25.5 nm diagonal vias.
+# The V1 cuts inside the clock gates get a V1 blockage 5 nm larger on every
+# side while the router runs. The technology LEF gives V1 only an 18 nm
+# spacing, so the router put a via on the CLK pin of ICGx8DC 20 nm corner to
+# corner from a cut inside the cell, where the rule manual asks 23 nm between
+# two cuts with M2 end caps (V1.S.2). From 18 nm off a 5 nm blockage the
+# nearest corner lies 23.5 nm away, and a wider blockage would also push away
+# the router's normal 25.5 nm diagonal vias. Only the gates get them, since
+# the case comes from the access point of the gate's CLK pin, which lies
+# beside that cut in every instance. Blockages around every cell's cuts
+# (253,505, most of them in the scan flops) also close access points on the
+# flops' pins once their neighbours are routed.
 # The caller removes the blockages before it writes the database.
 proc add_v1_keepouts {} {
   set block [ord::get_db_block]
@@ -14,6 +19,9 @@ proc add_v1_keepouts {} {
   set keepouts {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
     if {![dict exists $cuts $master]} {
       set boxes {}
       foreach box [$master getObstructions] {

@@ -8,7 +8,7 @@ The picture is the final layout of the fourth pass after its hold stage and rout
 
 ## Status
 
-**Both revisions are signed off.** `signoff run --release` gives `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`), on the layouts that the flow and the ECO rounds of commit b124655 build. Release 1.0 is commit b124655 (see *Release 1.0* below). One of the project's own checks still misses: the clock insertion delay at SS is 355.4 ps against 350 ps after four clock trees, and it stays in `signoff/pending`. The figures are from the fourth pass (flow of commit 6585003 up to detailed routing, `runs/closure_fourth.rst`), completed by the post-route hold stage, the routing-repair stage and the stages after them at commit ad8b1f4, and from the release run of each revision (`runs/repair_release_fourth.rst`). The routing-repair stage cleared the one M3 corner-spacing marker that the hold stage's full route had left, which was the last check failing in both revisions.
+**Both revisions are signed off.** `signoff run --release` gives `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`), on layouts built in parts across several sessions (see *Release 1.0* below, which also says why commit b124655 does not rebuild them). Release 1.0 is commit b124655. One of the project's own checks still misses: the clock insertion delay at SS is 355.4 ps against 350 ps after four clock trees, and it stays in `signoff/pending`. The figures are from the fourth pass (flow of commit 6585003 up to detailed routing, `runs/closure_fourth.rst`), completed by the post-route hold stage, the routing-repair stage and the stages after them at commit ad8b1f4, and from the release run of each revision (`runs/repair_release_fourth.rst`). The routing-repair stage cleared the one M3 corner-spacing marker that the hold stage's full route had left, which was the last check failing in both revisions.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The picture is the final layout of the fourth pass after its hold stage and rout
 
 ### Release 1.0
 
-Release 1.0 is commit b124655: its RTL (frozen at dae00a8), constraints, flow, ECO rounds and sign-off configuration build the two layouts that the release runs signed off, `SIGNOFF PASS floro_vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for the base revision and `SIGNOFF PASS floro_vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for the ECO revision. Later commits change records and documents only. Open at the release: the clock insertion delay at SS (above and under *Open items*), the unrun `make signoff` from an empty `build/`, and the weaknesses listed under *Open items*.
+Release 1.0 is commit b124655, signed off by the release runs as `SIGNOFF PASS floro_vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for the base revision and `SIGNOFF PASS floro_vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for the ECO revision. The two layouts that these runs signed off were not built from that commit alone. They were built in a `build/` folder kept across several sessions and machines: the fourth pass reused a synthesized netlist written by an earlier build (the stage stamps then covered the committed inputs but not the tools), ran from the floorplan to detailed routing at commit 6585003, and the hold stage, the routing repair and the stages after them ran at commit ad8b1f4. A later rebuild of the same flow from an empty `build/` gave a different layout: detailed placement with three endpoints failing 940 ps instead of one, a tree stage at +31.6 ps instead of +25.7 ps at 980 ps, and a detailed route of 2 hours 49 minutes instead of 78 minutes, on which the routing-repair table's one entry is stale, so the repair stage stops there by design. Commit b124655 therefore does not rebuild the layouts of release 1.0. Two causes were found: the scan-swap stage removed unused tie nets in the order of their objects' addresses, which change from run to run, so that two runs from the same floorplan wrote different databases and every later stage followed them apart, and the stage stamps did not cover the tools, so that a carried `build/` kept results of other tool builds. Open at the release: the clock insertion delay at SS (above and under *Open items*), the rebuild, and the weaknesses listed under *Open items*.
 
 ### Post-route hold stage
 
