@@ -10,12 +10,17 @@ set drc_file $out_dir/round${round}_drc.rpt
 
 # routing
 # The sizing step removed the wires of every net that it changed, and the
-# global router gave them new guides. The incremental detailed route of such
-# nets alone stopped on DRT-1231 on untouched nets in the hold stage
-# (flow/incremental_route.tcl), so every net is routed again from its guides.
-set rerouted [destroy_all_wires]
+# global router gave them new guides. Those nets alone are routed
+# (flow/incremental_route.tcl).
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
+  }
+}
 set_routing_layers -signal M2-M7 -clock M6-M7
-route_again $drc_file $out_dir/round${round}_drt.log
+set route_lines [route_again $drc_file $out_dir/round${round}_drt.log]
 
 # markers left by the router
 set violations 0
@@ -65,7 +70,10 @@ write_spef [file rootname $::env(OUT_ODB)].spef
 
 set report [open $report_file a]
 puts $report "routing"
-puts $report "  nets_routed $rerouted (every wire destroyed, guides kept)"
+puts $report "  nets_to_route $rerouted"
+foreach line $route_lines {
+  puts $report "  $line"
+}
 puts $report "  drc_violations $violations"
 puts $report "  unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
 puts $report "  route_runtime_s [expr {[clock seconds] - $start}]"

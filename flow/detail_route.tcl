@@ -70,6 +70,11 @@ puts $report "drc_violations $violations"
 puts $report "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
 report_timing_at 980 $report $spef
 report_timing_at 940 $report $spef
+set handle [open /proc/self/status]
+regexp {VmHWM:\s+(\d+)} [read $handle] -> peak_kb
+close $handle
+puts $report "peak_memory_mb [expr {$peak_kb / 1024}]"
+puts $report "v1_keepouts [llength $keepouts]"
 puts $report "runtime_s [expr {[clock seconds] - $start}]"
 close $report
 report_checks -path_delay max -scenes $slow_scene -group_path_count 5 -fields {fanout capacitance slew} >> $report_file

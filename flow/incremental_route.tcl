@@ -1,15 +1,15 @@
 # detailed routing again on a routed database
-# The router loads the whole block even for a few nets. Three incremental
-# routes of the hold stage on the fourth pass each stopped with DRT-1231 ("Pin
-# ... does not have access point") on a pin of a net that the repair had not
-# touched, a new pin each time, 16 to 45 minutes into the run: two SE pins of
-# the scan-enable tree, and after every scan-enable net had been routed again,
-# the D pin of an output-stage register (u_output/g_lane[0].buffer[14][26]).
-# Destroying the wires of the nets named before did not stop the next one.
-# The detailed-route stage's full route from the same guides never showed it,
-# so a stage on a routed database destroys every signal and clock wire and
-# routes the whole block from the guides in the database, at about the
-# detailed-route stage's time and memory.
+# Only nets without a wire are routed, the routed nets stay as they are. On
+# the fourth pass three such routes stopped with DRT-1231 ("Pin ... does not
+# have access point") on pins of nets that the repair had not touched, a new
+# pin each time: two SE pins of scan flops and the D pin of another scan flop.
+# Those routes ran with V1 blockages around the V1 cuts inside every cell, the
+# scan flops' cuts among them, which with the routed neighbours' wires are the
+# likely reason that no access point was left. The blockages now stand only at
+# the clock gates (flow/v1_keepouts.tcl).
+# If a route still stops on DRT-1231, the named pins' nets lose their wires
+# and the route runs again, and after a second stop every wire is destroyed
+# and the whole block is routed from its guides.
 source [file join [file dirname [info script]] v1_keepouts.tcl]
 
 # Every wire of a net that is neither a supply nor special is destroyed; the
@@ -31,8 +31,9 @@ proc destroy_all_wires {} {
 }
 
 # Runs the detailed router with the V1 keep-outs, as the detailed-route stage
-# does. A DRT-1231 stop is raised again with the pins that the log names.
-proc route_again {drc_file log_file} {
+# does. Returns the pins that a DRT-1231 stop names, or an empty list when the
+# route ends.
+proc route_once {drc_file log_file} {
   file delete $drc_file
   set keepouts [add_v1_keepouts]
   # tee runs its command without this procedure's variables, so the command
@@ -45,13 +46,48 @@ proc route_again {drc_file log_file} {
     odb::dbObstruction_destroy $keepout
   }
   if {!$failed} {
-    return
+    return {}
   }
   set handle [open $log_file]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
   close $handle
-  if {[llength $pins]} {
-    utl::error FLW 972 "detailed routing stopped on pins without access point: [lmap {line pin} $pins {set pin}]"
+  if {![llength $pins]} {
+    utl::error FLW 974 "detailed routing failed with $message"
   }
-  utl::error FLW 974 "detailed routing failed with $message"
+  return [lmap {line pin} $pins {set pin}]
+}
+
+# Routes the nets without a wire, as the comment at the top says. Returns a
+# list of lines for the stage report.
+proc route_again {drc_file log_file} {
+  set block [ord::get_db_block]
+  set lines {}
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set pins [route_once $drc_file $log_file.$attempt]
+    if {![llength $pins]} {
+      lappend lines "route $attempt ended"
+      return $lines
+    }
+    lappend lines "route $attempt stopped on DRT-1231 at $pins"
+    if {$attempt == 2} {
+      lappend lines "every wire destroyed: [destroy_all_wires] nets"
+      continue
+    }
+    foreach pin $pins {
+      set position [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$position - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 975 "DRT-1231 names pin $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$position + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::error FLW 972 "detailed routing stopped on pins without access point three times, last at $pins"
 }

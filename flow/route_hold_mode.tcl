@@ -88,10 +88,22 @@ foreach inst [$block getInsts] {
   }
 }
 # placement of the new cells
-# Only the hold buffers overlap other cells, so the legalizer leaves every
-# legal cell where it is.
+# Every cell that was there before is locked while the legalizer runs, so
+# that only the hold buffers move. A routed cell that moves keeps wires that
+# no longer end on its pins' access points, which stops the detailed router
+# with DRT-1231 on a net that the repair never touched.
 if {$hold_buffers > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement -incremental
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   # The incremental legalizer leaves a new cell that overlaps nothing where
   # repair put it, in R0 even in a flipped row, where its rails meet the other
   # supply: on the fourth pass 10 of 46 hold buffers shorted VDD to VSS and
@@ -129,6 +141,9 @@ dict for {name location} $locations {
 }
 puts $report "  hold_buffers $hold_buffers"
 puts $report "  instances_moved [llength $moved] [lrange $moved 0 9]"
+if {[llength $moved]} {
+  utl::error FLW 969 "[llength $moved] locked cells moved during legalization, first [lrange $moved 0 9]"
+}
 
 # The incremental global route removes the wires of every net that the repair
 # or the legalizer changed and saves their guides in the database.
@@ -167,14 +182,11 @@ if {!$::env(ROUTE_HOLD_ROUTE) || $to_route == 0} {
   exit
 }
 
-# The incremental route of the changed nets alone stopped three times on
-# DRT-1231 (flow/incremental_route.tcl), so every net is routed again from its
-# guides: those of the detailed-route stage's global route and, for the nets
-# that the repair changed, the incremental global route's.
-set destroyed [destroy_all_wires]
-puts $report "  nets_routed_again $destroyed (all wires destroyed, guides kept)"
+# Only the nets without a wire are routed (flow/incremental_route.tcl).
+foreach line [route_again $drc_file $::env(REPORT_DIR)/route_hold_${mode}_drt.log] {
+  puts $report "  $line"
+}
 flush $report
-route_again $drc_file $::env(REPORT_DIR)/route_hold_${mode}_drt.log
 
 # markers left by the router
 if {[file exists $drc_file]} {

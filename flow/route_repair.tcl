@@ -92,12 +92,16 @@ foreach line [split [read $handle] \n] {
   lappend entries $fields
 }
 close $handle
-if {![llength $entries]} {
-  utl::error FLW 980 "the repair table $::env(REPAIR_TABLE) has no entry"
-}
 
 # before: each entry's box must hold a marker naming its net
 set report [open $report_file w]
+if {![llength $entries]} {
+  puts $report "entries 0, database unchanged"
+  puts $report "runtime_s [expr {[clock seconds] - $start}]"
+  close $report
+  write_db $out_odb
+  exit
+}
 set boxes {}
 foreach entry $entries {
   lassign $entry net layer x y extension
