@@ -67,8 +67,11 @@ if {[llength $sram_pins] != 20} {
 # more than max_gate_sinks registers are split by location into clones that
 # share the gate's enable and test enable, each placed at the middle of its
 # registers. A gate with a tree of its own below it stacks that tree on the
-# top tree, which set the insertion delay of the second tree.
-set max_gate_sinks 16
+# top tree, which set the insertion delay of the second tree. Eight registers
+# a gate keep the gate's own stage short, and the builder's estimate of the
+# gates' insertion delay, by which it delays the ungated registers' tree,
+# then matches the gated branches (see the fifth tree's record).
+set max_gate_sinks 8
 
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
@@ -215,10 +218,15 @@ detailed_placement
 set clock_buffer BUFx12_ASAP7_75t_SL
 set root_buffer BUFx16f_ASAP7_75t_SL
 # Only the port nets get a tree, so the gates' output nets are left to the
-# gates and the gates are balanced as sinks against the register leaves.
+# gates. The builder takes the gates as macro sinks with an insertion delay,
+# builds them a tree of their own and balances the ungated registers' tree
+# against it with delay buffers at its root. With buffers at most every 70 um
+# the levels of short branches get none, which takes one stage out of the
+# gated paths, and gate clusters of at most 40 um keep the leaf wires short.
 timed tree {
   clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer -clk_nets {clk pclk} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+    -distance_between_buffers 70 -macro_clustering_max_diameter 40
 }
 
 proc driver {net} {
