@@ -1,7 +1,7 @@
 Floro-VSU design review
 =======================
 
-The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. Each finding below was shown with a concrete failing case, and the plan was fixed as stated. Findings DR-1 to DR-9 come from the review of the plan, SR-1 to SR-4 from the second review of the changes that followed. Bench runs are named by their plusargs (test=NAME), and flow runs by stage.
+The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. Each finding below was shown with a concrete failing case, and the plan was fixed as stated. Findings DR-1 to DR-9 come from the review of the plan, SR-1 to SR-4 from the second review of the changes that followed, and CR-1 to CR-9 from the review of the fifth clock tree, which was given the requirements and the specification's clocking sections alone, before the tree was routed. Bench runs are named by their plusargs (test=NAME), and flow runs by stage.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,48 @@ The plan was reviewed before design work, independently of its writing and from 
      - medium
      - The packet formats are fixed in the interface document, section Load stream.
      - test=loads, and the reference model's packing round trip
+   * - CR-1
+     - The latest sink is estimated at 354 ps, 4 ps over the 350 ps limit, and the 20 ps margin rests on the 23.9 ps estimate-to-routed offset of the fourth tree, not of this one.
+     - high
+     - The estimate is kept as the decision to route, and the limit is judged only on the routed layout of this tree. The estimate's arrivals already include the 5% late derate, so no further derate applies. The clock insertion row stays open until the routed clock report passes.
+     - ``make clock-report`` on both final layouts at SS, TT and FF
+   * - CR-2
+     - The stage table gave clusters of up to four gates in the text and nine in the table, ten cells where nine stand before the register, and stage delays that look long against the library's cell delays.
+     - low
+     - The text names leaf nets of up to nine gates and nine cells. Each row of the table is an arrival that includes the wire the cell drives, which the text now says.
+     - path trace of the latest sink in the tree stage's record
+   * - CR-3
+     - An ICGx8DC needs 19 to 38 ps more enable setup than an ICGx4, and every gate is clocked ahead of its registers, so a gate's enable gets 70 to 90 ps less than a register endpoint. axis_tvalid into the load-beat register's gates keeps 283 ps at 940 ps.
+     - medium
+     - None in this pass. The tree stage showed the cost: before repair 240 of 431 endpoints failing 940 ps were gate enables (73 of 228 with the fourth tree's settings), and setup repair took the stage to -9.6 ps at 940 ps with four endpoints left. ICGx4DC stays the fix if gate enables bind after routing.
+     - tree-stage and detailed-route reports at 940 ps, sign-off slack (gating checks) in both revisions
+   * - CR-4
+     - The port budget table subtracts only the external delay and the setup uncertainty, while the 5% derate on the clock path of a port register also takes 16.5 to 17.7 ps, so the AXI4-Stream input keeps about 418 ps at 980 ps, not 435.
+     - medium
+     - The table is the budget before the clock path's derate, as the text now says. Sign-off times the port paths with the derates and the mean arrival itself.
+     - sign-off timing of the port paths in both modes at SS and FF
+   * - CR-5
+     - Gated and ungated registers sit in two trees, so one port's registers can spread beyond 30 ps of their mean arrival: 128 gated result_data registers at 354 ps and an ungated result_valid at 320 ps put result_valid 33.7 ps from the mean.
+     - medium
+     - None yet. Sign-off's clock check holds the registers of port paths to the window at every corner, on the routed layout. If it fails, the port's registers go onto one tree.
+     - sign-off clocks check on both final layouts
+   * - CR-6
+     - Scan chains are stitched by placement across both trees, so a hop from an early ungated register to a late gated one fails hold at FF by about 21 ps, and shift hold is repaired only after routing.
+     - medium
+     - No change needed. The SI hold checks of the scan flops do not depend on the scan enable, so the functional hold repair of the tree stage and the global-route stage already sees every such hop (743 of the 1,461 hold endpoints failing before repair in the tree-stage trial were SI pins). The text now says so.
+     - tree-stage hold repair report, the hold stage's shift session, ``make scan-sim`` on the final netlist
+   * - CR-7
+     - The mode table sets scan_en to 1 in shift mode while the hold paragraph called it free, so it was unclear whether the scan enable tree is timed in any mode.
+     - low
+     - The paragraph is corrected: shift mode holds scan_en at 1. The enable is static within each mode and changes only between shift and capture, which the tester spaces by a test period, so its tree is held to slew and capacitance rather than to a clock.
+     - sign-off electrical check on the scan enable tree
+   * - CR-8
+     - The skew figure left out the SRAM clock pins, which arrive at about 303 ps, so the estimated skew is 50 ps, not 41.
+     - low
+     - The table gives 50 ps with the SRAMs. The clock report measures every clock sink, macros included.
+     - ``make clock-report``
+   * - CR-9
+     - The scan enable load count was understated, and double width was said to fail on M4 and M5 for its vias while the width table there allows 24 nm and then 120 nm, and the M6/M7 rule as written also covers the gate tree's leaf nets.
+     - low
+     - Load count, width-table reason and the nets on M6 and M7 are corrected in the text.
+     - read-through of the clocking sections

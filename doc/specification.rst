@@ -226,11 +226,11 @@ shift 10 ns     10 ns     1         1       scan ports have 4.0 ns each way
 Clock gating and scan
 ---------------------
 
-Clock gates are inferred at synthesis (ICGx1 cells) on register groups with a common enable, and their test enable is driven by scan_en. The RTL therefore writes plain enabled registers. Flat synthesis gives one gate to each enable, and the largest gates clock up to 321 registers across the interpolators. Ahead of the clock tree, every gate with more than 16 registers is split by location into clones that share its enable and test enable, each placed at the middle of its registers, and every gate becomes an SLVT ICGx8DC cell. Each gate then drives its registers directly, as a leaf of the clock tree.
+Clock gates are inferred at synthesis (ICGx1 cells) on register groups with a common enable, and their test enable is driven by scan_en. The RTL therefore writes plain enabled registers. Flat synthesis gives one gate to each enable, and the largest gates clock up to 321 registers across the interpolators. Ahead of the clock tree, every gate with more than eight registers is split by location into clones that share its enable and test enable, each placed at the middle of its registers, and every gate becomes an SLVT ICGx8DC cell. Each gate then drives its registers directly, without a tree of its own below it.
 
 Scan is full. Synthesis maps flops to DFFHQN cells, since DFFHQx4 has no scan twin and is not used. After the floorplan a script swaps each DFFHQN for an SDFH cell, and after global placement it stitches sixteen chains in placement order. Chains 0 to 14 are on clk and balanced within one flop, 1,021 or 1,022 flops each. Chain 15 holds the pclk domain. SDFH has only a QN output, so every stage inverts and a pattern alternates polarity along the chain. scan_out is tied low in the RTL until stitching.
 
-The scan enable reaches every flop and clock gate, over 15,600 pins. Its net gets a buffer tree of its own in the clock-tree stage, after the clock gates are split, so that the clones' test enables are among its loads. repair_design leaves the net alone. The tree has groups of at most 48 loads by location, each driven by a BUFx8 at its middle, and these are grouped again by 16 until the port buffer drives 16 at most. test_mode and the scan enable also get a repeater between the west-edge port buffer and their loads.
+The scan enable reaches every scan flop and clock gate, 17,488 pins (15,337 flops and 2,151 gates). Its net gets a buffer tree of its own in the clock-tree stage, after the clock gates are split, so that the clones' test enables are among its loads. repair_design leaves the net alone. The tree has groups of at most 48 loads by location, each driven by a BUFx8 at its middle, and these are grouped again by 16 until the port buffer drives 16 at most. test_mode and the scan enable also get a repeater between the west-edge port buffer and their loads.
 
 Floorplan
 ---------
@@ -277,14 +277,31 @@ Signals route on M1 to M7. M8 and M9 carry power.
 Clock tree and Vt mix
 ---------------------
 
-The clock enters at the southwest corner, the corner farthest from the lanes, so insertion delay and skew come straight out of the bank-to-lane paths. The tree is built by the stock builder from the pin on the port nets alone, so that the clock gates and the register leaves are balanced as sinks of one tree and each gate drives its registers without a tree of its own below it. A trunk of its own would leave gated branches unbalanced (84 ps of skew with 72 gates on ASAP7) and add about 60 ps over its 141 um. The nets of the tree that drive only buffers and gates (trunk and upper levels) are routed on M6 and M7, which have about 60% of the resistance of M4 and M5, and the tree stage estimates them on M6. Leaf nets route like signal nets. The root nets get a double-spacing rule. Double width is not used. The width table of M6 and M7 allows 32 nm and then 160 nm and wider, so a 64 nm wire is illegal there, and on M4 and M5 the wide wires met the default vias in L shapes that detailed routing could not clear. The SRAM clock pins are taken off the net for the build, so that the macros are not clocked early on a tree of their own. Afterwards each SRAM clock pin, which loads a net as much as fifty flops, gets a BUFx16f of its own beside the pin, driven one level above the parent of the nearest register leaf. That level takes back the delay of the buffer's long input wire and the 25 fF pin, which made the SRAMs the latest sinks when they hung on the parent itself, and gives the SRAM read paths slightly more time. The address and write-data registers sit in the channel beside each macro, so their short paths into the SRAM can give the time up.
+The clock enters at the southwest corner, the corner farthest from the lanes, so insertion delay and skew come straight out of the bank-to-lane paths. The tree is built by the stock builder from the pin, on the port nets alone. The builder takes the clock gates (about 2,150 after the split) as macro sinks with an insertion delay and builds them a tree of their own, whose leaf buffers drive up to nine gates in clusters within 40 um. The registers that no gate clocks (about 950) get a second tree, whose root carries delay buffers so that its arrivals match those of the gated registers behind their gates. Both trees hang from one trunk of three repeaters from the pin to the middle of the core. Tree buffers stand at most every 70 um, so that the lower levels, whose branches are short, drive their branches without a buffer of their own.
 
-=============== ====== ======= ======
-item            limit  planned margin
-=============== ====== ======= ======
-insertion delay 350 ps 300 ps  50 ps
-skew            80 ps  50 ps   30 ps
-=============== ====== ======= ======
+The latest sinks are gated registers at the far end of the gate tree. Their clock passes nine cells before the register's clock pin:
+
+============================== =========================== =====================
+stage                          cell                        arrival at SS (ps)
+============================== =========================== =====================
+trunk, three repeaters         BUFx6f, BUFx6f, BUFx12f     102
+gate tree root                 BUFx16f                     133
+three tree levels              BUFx12, BUFx12, BUFx16f     252
+gate cluster leaf              BUFx12, up to nine gates    282
+clock gate                     ICGx8DC, up to 8 registers  319
+register clock pin             SDFHx1                      354
+============================== =========================== =====================
+
+The figures are arrivals of the tree stage's estimate before repair, with the constraints' 5% late derate and the trunk and upper levels estimated on M6. Each row includes the wire that the cell drives, so the gate's row holds the leaf's long wire and the register's row the gate's output net. On the fourth tree the routed layout read 23.9 ps less than this estimate, which would put the latest sink at about 330 ps. The offset was measured on another tree, so only the routed clock report of this tree decides the limit.
+
+The nets of the tree that drive only buffers and gates (trunk, upper levels and the gate tree's leaf nets) are routed on M6 and M7, which have about 60% of the resistance of M4 and M5, and the tree stage estimates them on M6. The register tree's leaf nets and the gates' output nets route like signal nets. The root nets get a double-spacing rule. Double width is not used, since the width tables allow no double-width wire: 32 nm and then 160 nm on M6 and M7, 24 nm and then 120 nm on M4 and M5. The SRAM clock pins are taken off the net for the build, so that the macros are not clocked early on a tree of their own. Afterwards each SRAM clock pin, which loads a net as much as fifty flops, gets a BUFx16f of its own beside the pin, driven one level above the parent of the nearest leaf of the ungated registers' tree. The SRAMs then arrive among the earliest sinks (about 300 to 320 ps in the estimate), which gives the SRAM read paths slightly more time. The address and write-data registers sit in the channel beside each macro, so their short paths into the SRAM can give the time up.
+
+=============== ====== ============================== ======
+item            limit  estimate, fifth tree           margin
+=============== ====== ============================== ======
+insertion delay 350 ps 354 ps, about 330 ps routed    20 ps
+skew            80 ps  50 ps with the SRAMs           30 ps
+=============== ====== ============================== ======
 
 Insertion delay, skew and clock-pin slew are measured on the final layout at every corner. LVT is the base flavour. SLVT goes to the clock buffers, where it takes about 40 ps off an LVT tree of this size, and to the paths that need it. SLVT is limited to 25% of cells and planned at 20% or less in the base revision, so that the ECO has room for swaps.
 
@@ -316,7 +333,7 @@ The 435 ps of the load inputs leaves no room for decoding, so the load beat regi
 
 The RTL is pipelined for 940 ps, and the base flow repairs setup against 940 ps while the base revision signs off at 980 ps. The 40 ps margin exists because the ECO cannot close such a gap within its change caps. At SS an SLVT swap gains 15 to 20% a cell, so 40 ps on a 900 ps stage needs a quarter to a third of each critical cone, about 5,600 cells across the 56 lerps against about 1,500 changed and 500 moved. The ECO then covers only the difference between the flow's timing and sign-off's. Every base stage reports the endpoints that fail at 940 ps.
 
-Hold is repaired with a 10 ps margin in the tree stage and after global routing, at FF, in the functional mode. After detailed routing a stage of its own repairs hold again on the extracted parasitics, first in the functional mode and then in shift mode, where the scan enable is free and the scan paths are timed. Its margin is 7 ps, the largest drop of FF hold slack seen from global routing to extraction in the runs (6.7 ps), because the nets it changes are estimated from their global routes. Its hold buffers may not take setup slack below 40 ps at 980 ps, which keeps them off the paths that the ECO revision needs. The changes of both modes are routed incrementally in one pass and extracted again.
+Hold is repaired with a 10 ps margin in the tree stage and after global routing, at FF, in the functional mode. The scan flops' SI hold checks do not depend on the scan enable, so the scan paths from each flop's output to the next flop's SI are repaired there too. After detailed routing a stage of its own repairs hold again on the extracted parasitics, first in the functional mode and then in shift mode, where the scan enable is held at 1 and the scan paths are timed at the shift clock. Its margin is 7 ps, the largest drop of FF hold slack seen from global routing to extraction in the runs (6.7 ps), because the nets it changes are estimated from their global routes. Its hold buffers may not take setup slack below 40 ps at 980 ps, which keeps them off the paths that the ECO revision needs. The changes of both modes are routed incrementally in one pass and extracted again.
 
 Size
 ----
