@@ -74,3 +74,21 @@ Chosen tree
 The estimate reads 312.3 to 353.7 ps (mean 335.3, six registers over 350 ps), with the SRAMs at 303.3 to 318.2 ps and the gated and ungated means at 335.8 and 327.9 ps. The worst slew on a register or gate clock pin is 50.3 ps, against 61.0 ps with the fourth tree's settings. The estimate-to-routed offset was 23.9 ps on the fourth tree (379.8 ps estimated the same way, 355.9 ps routed) and 32.6 ps on the third (estimated on M5), so the corrected estimate is 353.7 - 23.9 = 329.8 ps, 20 ps under the limit.
 
 Before repair the tree costs setup time on the gates' enables: at 940 ps the estimate failed 431 endpoints (240 of them gate enables) at -123.3 ps, against 228 (73) at -88.1 ps with the fourth tree's settings, because more gates load each enable net and every gate is clocked about 50 ps ahead of its registers.
+
+Tree stage
+----------
+
+The tree stage with the fifth tree (``build/flow/reports/cts.rpt``) against the fourth tree's stage on the same flow, as the rebuild from an empty ``build/`` of commit ddfc436 gave it:
+
+=============================== ===================== =====================
+figure                          fourth tree (rebuild) fifth tree
+=============================== ===================== =====================
+setup at 980 / 940 ps           +31.6 / -8.4 ps       +29.6 / -10.4 ps
+endpoints failing 940 ps        n/r                   16 (TNS -39.8 ps)
+hold at FF                      +6.6 ps               +7.1 ps
+SLVT share                      13.5%                 14.5%
+latest clock arrival at SS      n/r                   353.8 ps
+stage run time                  51 min                26 min
+=============================== ===================== =====================
+
+The fifth tree's stage took 32 s to build the tree, 692 s for setup repair and 504 s for hold repair, which inserted 9,680 hold buffers with the 10 ps margin. Before repair it read -123.3 ps at 940 ps on 412 endpoints and -30.1 ps of hold at FF on 1,464.
