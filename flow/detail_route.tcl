@@ -30,6 +30,11 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M6-M7
 file delete $drc_file
 set keepouts [add_v1_keepouts]
+# memory that the session holds before the router starts, which every one of
+# the router's own memory figures (DRT-0267) includes
+set handle [open /proc/self/status]
+regexp {VmRSS:\s+(\d+)} [read $handle] -> before_kb
+close $handle
 # The router stops after 30 passes, so that markers it cannot clear are left to
 # the count below and to sign-off instead of running to the default 64.
 detailed_route -output_drc $drc_file -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
@@ -73,6 +78,7 @@ report_timing_at 940 $report $spef
 set handle [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $handle] -> peak_kb
 close $handle
+puts $report "memory_before_route_mb [expr {$before_kb / 1024}]"
 puts $report "peak_memory_mb [expr {$peak_kb / 1024}]"
 puts $report "v1_keepouts [llength $keepouts]"
 puts $report "runtime_s [expr {[clock seconds] - $start}]"

@@ -90,7 +90,11 @@ foreach name {test_mode scan_en} {
 detailed_placement
 
 timed pin_access {pin_access}
-timed global_route {tee -quiet -variable route_log {global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose}}
+# The only overflow on this block is on a few clock nets with the root rule's
+# double spacing, which the router clears by dropping the rule on those nets
+# once its extra passes run out. With the default 50 passes the global route
+# took 25 minutes and with 3 it took half a minute, to the same overflow of 0.
+timed global_route {tee -quiet -variable route_log {global_route -congestion_iterations 3 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose}}
 puts $route_log
 set first_overflow [overflow $route_log]
 
@@ -112,9 +116,19 @@ timed repair_design {repair_design -slew_margin 10 -cap_margin 10}
 timed repair_setup {repair_timing -setup -repair_tns 100}
 timed repair_hold {repair_timing -hold -hold_margin 10}
 timed legalize {detailed_placement}
-timed incremental_route {tee -quiet -variable route_log {global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt -verbose}}
+# The incremental route runs fewer passes against overflow than a full one.
+# On the fifth pass it left overflow after the repair (GRT-0116), so it may
+# leave some, and the block is then routed again in full, which had reached no
+# overflow on the same placement before the repair.
+timed incremental_route {tee -quiet -variable route_log {global_route -end_incremental -allow_congestion -congestion_iterations 3 -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt -verbose}}
 puts $route_log
-set final_overflow [overflow $route_log]
+set incremental_overflow [overflow $route_log]
+set final_overflow $incremental_overflow
+if {$incremental_overflow > 0} {
+  timed full_route {tee -quiet -variable route_log {global_route -congestion_iterations 3 -congestion_report_file $::env(REPORT_DIR)/congestion_final.rpt -verbose}}
+  puts $route_log
+  set final_overflow [overflow $route_log]
+}
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_grt.rpt
 
 # antennas
@@ -125,6 +139,7 @@ check_placement -verbose -report_file_name $::env(REPORT_DIR)/check_placement_gr
 estimate_parasitics -global_routing
 set report [open $report_file a]
 puts $report "\nafter repair"
+puts $report "overflow_after_incremental_route $incremental_overflow"
 puts $report "overflow $final_overflow"
 report_timing_at 980 $report
 report_timing_at 940 $report
@@ -136,3 +151,6 @@ report_checks -path_delay max -scenes $slow_scene -group_path_count 5 -fields {f
 report_checks -path_delay min -scenes $fast_scene -group_path_count 3 -fields {fanout capacitance slew} >> $report_file
 
 write_db $::env(OUT_ODB)
+if {$final_overflow > 0} {
+  utl::error FLW 953 "global routing left an overflow of $final_overflow"
+}
