@@ -78,9 +78,12 @@ $(eval $(call later_stage,global_route,cts,global_route,5_1_cts.odb,5_2_grt.odb,
 
 # Detailed routing is most of the run time, so it gets more threads than the
 # other stages, again fixed so that it repeats. Its memory grows with the
-# thread count, and with the V1 keep-outs 12 threads reached 49 GB on a 47 GB
-# machine, so it runs on 8.
-ROUTE_THREADS := 8
+# thread count. With V1 keep-outs around every cell's cuts (253,505) 12
+# threads reached 49 GB on a 47 GB machine and 8 threads 44 to 46 GB; without
+# keep-outs 12 threads had peaked at 43 GB. The keep-outs now stand only at
+# the clock gates (about 10,000), and each is an object of its own in every
+# running worker, so the route runs on 12 threads again.
+ROUTE_THREADS := 12
 detail_route: global_route
 	@$(STAGE) detail_route $(DB)/5_3_route.odb $(DB)/5_2_grt.odb flow/detail_route.tcl flow/v1_keepouts.tcl $(COMMON) \
 	  -- env IN_ODB=$(DB)/5_2_grt.odb OUT_ODB=$(DB)/5_3_route.odb REPORT_DIR=$(REPORTS) \
