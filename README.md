@@ -8,7 +8,9 @@ The picture is the final layout of the fourth pass after its hold stage and rout
 
 ## Status
 
-**Both revisions are signed off.** `signoff run --release` gives `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`), on layouts built in parts across several sessions (see *Release 1.0* below, which also says why commit b124655 does not rebuild them). Release 1.0 is commit b124655. One of the project's own checks still misses: the clock insertion delay at SS is 355.4 ps against 350 ps after four clock trees, and it stays in `signoff/pending`. The figures are from the fourth pass (flow of commit 6585003 up to detailed routing, `runs/closure_fourth.rst`), completed by the post-route hold stage, the routing-repair stage and the stages after them at commit ad8b1f4, and from the release run of each revision (`runs/repair_release_fourth.rst`). The routing-repair stage cleared the one M3 corner-spacing marker that the hold stage's full route had left, which was the last check failing in both revisions.
+**Release 1.0 is signed off; the flow of this commit is not yet.** `signoff run --release` gave `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`) on the layouts of release 1.0 (commit b124655). Those layouts were built in parts across several sessions, and commit b124655 does not rebuild them (see *Release 1.0* below). The table gives release 1.0's figures, from the fourth pass and its release runs (`runs/closure_fourth.rst`, `runs/repair_release_fourth.rst`).
+
+The flow of this commit differs from release 1.0's: two runs from an empty `build/` now write the same databases, the clock tree is the fifth, and the routing stages were changed for memory and time (see *Fifth pass* below). It has been run from an empty `build/` through global routing, with detailed routing running when this was written; no layout of it has been routed to the end, extracted or signed off, so release 1.1 is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,19 +33,28 @@ The picture is the final layout of the fourth pass after its hold stage and rout
 | die area | at most 47,200 um2 | 47,121.1 um2 | locked goal, release runs |
 | ECO disturbance | at most 3% of cells changed, 1% moved | 148 changed (0.13%), none moved (pass) | `make eco-disturbance` |
 
-"Final layout" is the base revision's, after the routing repair. The flow ran as `make detail_route` and `make final` on the fourth pass and, in this run, `make route_hold` and `make final` again from the hold stage (the stages before it were up to date; the hold stage wrote the same database byte for byte), `make eco`, both release runs and the project's checks and views with the Makefile's targets. `make signoff` has not run as one target from an empty `build/`: the flow takes about 5.5 hours here and the sign-off runs 45 minutes more. The earlier passes and their sign-off runs are recorded in `runs/`, and `runs/signoff.csv` holds the figures of both revisions' whole runs, which the release runs found within 2%.
+In the table, "final layout" is release 1.0's base revision, after the routing repair. The flow ran as `make detail_route` and `make final` on the fourth pass and, in this run, `make route_hold` and `make final` again from the hold stage (the stages before it were up to date; the hold stage wrote the same database byte for byte), `make eco`, both release runs and the project's checks and views with the Makefile's targets. `make signoff` has not run as one target from an empty `build/`. The earlier passes and their sign-off runs are recorded in `runs/`, and `runs/signoff.csv` holds the figures of both revisions' whole runs, which the release runs found within 2%.
 
 ### Release 1.0
 
 Release 1.0 is commit b124655, signed off by the release runs as `SIGNOFF PASS floro_vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for the base revision and `SIGNOFF PASS floro_vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for the ECO revision. The two layouts that these runs signed off were not built from that commit alone. They were built in a `build/` folder kept across several sessions and machines: the fourth pass reused a synthesized netlist written by an earlier build (the stage stamps then covered the committed inputs but not the tools), ran from the floorplan to detailed routing at commit 6585003, and the hold stage, the routing repair and the stages after them ran at commit ad8b1f4. A later rebuild of the same flow from an empty `build/` gave a different layout: detailed placement with three endpoints failing 940 ps instead of one, a tree stage at +31.6 ps instead of +25.7 ps at 980 ps, and a detailed route of 2 hours 49 minutes instead of 78 minutes, on which the routing-repair table's one entry is stale, so the repair stage stops there by design. Commit b124655 therefore does not rebuild the layouts of release 1.0. Two causes were found: the scan-swap stage removed unused tie nets in the order of their objects' addresses, which change from run to run, so that two runs from the same floorplan wrote different databases and every later stage followed them apart, and the stage stamps did not cover the tools, so that a carried `build/` kept results of other tool builds. Open at the release: the clock insertion delay at SS (above and under *Open items*), the rebuild, and the weaknesses listed under *Open items*.
 
+### Fifth pass
+
+The fifth pass runs the flow of this commit from an empty `build/` (`runs/rebuild_fifth.rst`, `runs/clock_tree_fifth.rst`).
+
+- Rebuild. The scan-swap stage removed unused tie nets in the order of their objects' addresses, which change from run to run, so two runs from the same floorplan wrote different databases. It now removes them by name. Two clones built side by side wrote the same databases from synthesis through the tree stage. The stage stamps also hash the tool binaries and the flow's platform and script files.
+- Fifth clock tree. The builder takes the clock gates as macro sinks with a tree of their own and delays a second tree for the ungated registers to match. Tree buffers at most every 70 um drop the buffers of the short lower levels, which takes one stage out of the latest paths, and gates of at most eight registers let the builder's balance end both trees together. The tree stage estimates 312.3 to 353.7 ps at SS before repair (fourth tree's settings on the same placement: 342.6 to 379.8 ps), which the fourth tree's estimate-to-routed offset of 23.9 ps would put at about 330 ps. The change was reviewed before routing (`doc/design_review.rst`, CR-1 to CR-9). The tree stage took 26 minutes (51 in the rebuild of commit ddfc436), with +29.6 / -10.4 ps at 980 / 940 ps and +7.1 ps of hold at FF.
+- Global route. The only overflow is on a few clock nets with the root rule's double spacing, which the router clears by dropping the rule on them. Three overflow passes instead of 50 took the global route from 25 minutes to 25 seconds, and the stage from 92 minutes (rebuild of ddfc436) to 45, with pin access on 12 threads. After repair: +11.9 / -28.1 ps, 0 overflow.
+- Detailed routing. The V1 keep-outs stand only at the clock gates, and routing runs on 12 threads. The router's memory is in its first pass's workers, not in pin access (2.3 GB) or track assignment (4.3 GB); the first pass peaked at 41.7 GB on 12 threads and took 21 minutes, with 32,743 markers.
+
 ### Post-route hold stage
 
-`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), legalizes the new cells and gives them their rows' orientation, and routes again. On the fourth pass it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift) in the flow's own extracted timing; setup at 980 ps went from +16.8 to +17.8 ps. The incremental detailed route of the 98 changed nets alone stopped three times with DRT-1231 on pins of nets that the repair had not touched, so the stage destroys every wire and routes the whole block from its guides (`flow/incremental_route.tcl`): 67 to 73 minutes, 0 markers in the router's count, with a peak of 47.6 GB at 8 threads, which is this machine's limit. Run twice at 8 threads, the stage wrote the same database byte for byte.
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). On the fourth pass the incremental route stopped three times with DRT-1231 on pins of scan flops whose nets the repair had not touched. The router raises DRT-1231 when a routed net's wire no longer ends on an access point of its pin, and the legalizer had been free to move routed cells to make room for the buffers, so the stage now locks them and fails if one moves. A DRT-1231 stop still reroutes the named pins' nets, and a second one routes the whole block from its guides. This stage has not yet run with these changes. On the fourth pass, with the full route, it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift).
 
 ### Routing repair
 
-The hold stage's full route left one M3 corner-spacing marker that the router's own count missed and sign-off's routing check found: the M3 boxes of two vias on neighbouring tracks, of a scan-enable net and an output-stage net, came 18 nm apart in x and 2 nm in y against a 20 nm corner spacing. The router offers no local reroute here (a trial with the two nets' wires destroyed assigned tracks to every net again and reached 42 GB before its first pass), so `make final` runs a repair stage after the hold stage (`flow/route_repair.tcl`). It reads a table of wire ends (`flow/route_repair.table`, one line each, with its reason), gives each its new extension through a DEF round trip of the named nets, and checks with the router's checker within 2 um of each entry: a marker must name the net before the change (else the entry is stale) and none after it, in a session of its own (else the stage fails and writes no database). The one entry takes the scan-enable net's M3 wire 21 nm past its via's centre instead of 9, which moves the metal's end 7 nm lower, so that the two boxes run side by side for 5 nm at the tracks' 18 nm spacing. The checks were seen to fail with the extension left at the router's default and with the repaired database as input. The table belongs to this route: a change before the stage that moves these wires makes its entry stale, and the stage then stops.
+The routing-repair stage (`flow/route_repair.tcl`) runs the router's checker over the whole block, as sign-off's routing check does, because the router's own count only sums its workers' markers and checks no spot again after its last pass. Every marker must lie within 2 um of an entry of `flow/route_repair.table` that names one of its nets, or the stage fails and lists it. Each entry gives a wire end of a named net a new extension through a DEF round trip, and is checked with the checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table's one entry belonged to release 1.0's route and was removed, so the table is empty until the fifth pass's route is checked.
 
 ## RTL freeze
 
@@ -57,10 +68,10 @@ On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them re
 
 ## Open items
 
-- Clock insertion delay is 355.4 ps at SS against 350 ps after four trees (`runs/clock_tree_fourth.rst`). The far gated registers sit behind about twelve buffer stages of 25 to 35 ps each.
-- The hold stage's full detailed route peaks at 47.6 GB at 8 threads, at the limit of this machine's 48 GB, and nothing of size can run beside it. Why the incremental route stops on DRT-1231 was not found.
-- The router's own count missed the corner-spacing marker that sign-off found after the hold stage's route. The repair stage fixes that marker by a table entry tied to this route; a new route would need the sign-off routing check again and, for any marker it finds, a new entry.
-- `make signoff` has not run as one target from an empty `build/` (about 6.5 hours here); every stage has run from the Makefile's targets, in parts.
+- Release 1.1. The fifth pass has run from an empty `build/` through global routing; its detailed route, hold stage, routing repair, ECO rounds, sign-off runs and views have not yet run to the end, and no `make signoff` has run as one target from an empty `build/`.
+- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). The fifth tree's estimate is 353.7 ps before routing and about 330 ps with the fourth tree's offset; the row stays pending until the clock report passes on both final layouts.
+- Time budget. Measured in this pass: synthesis to detailed placement 30 minutes, tree stage 26, global-route stage 45, the first detailed-routing pass 21. The remaining detailed-routing passes, the hold stage, the ECO and the sign-off runs have not been timed on this flow, so whether `make signoff` fits 5.5 hours is not known.
+- Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for the routed layout and sign-off's clocks check.
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - The design is about twice the plan's cell estimate. The specification's size section records the count by unit.
@@ -93,7 +104,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 | `make floorplan-check`, `make scan-sim` | floorplan and scan targets, scan shift through every chain |
 | `make four-state`, `make vt-mix`, `make utilization`, `make clock-report` | four-state reset simulation, Vt mix, utilization, clock insertion, skew and slew |
 | `make tag-check` | the corner arbiter's tag invariants (a live entry's tag modulo 8 equals its index, and a bank's two candidates are at most seven beats apart), asserted inside the RTL in the workload, backpressure and four conflicts runs |
-| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), about 5.5 hours on 15 cores, including the post-route hold stage (about 100 minutes) and the routing repair (under a minute) |
+| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), including the post-route hold stage and the routing repair; on the fifth pass the stages through global routing took 1 hour 41 minutes on 15 cores, and the later stages have not been timed on this flow |
 | `make eco-size`, `make eco` | the ECO rounds on the final base database up to round 2's sizing, and then round 2's routing (`build/eco/round1/`, `round2/`, `final/`) |
 | `make eco-round1-equiv`, `make eco-disturbance`, `make eco-views` | round 1's equivalence check, the disturbance check and the revision's hand-off views |
 | `make signoff` | the flow to GDS and the ECO rounds, the whole `signoff` runs of both revisions side by side with `--record`, the project's own checks and the hand-off views of both (run in parts so far, not as one target) |
