@@ -92,3 +92,26 @@ stage run time                  51 min                26 min
 =============================== ===================== =====================
 
 The fifth tree's stage took 32 s to build the tree, 692 s for setup repair and 504 s for hold repair, which inserted 9,680 hold buffers with the 10 ps margin. Before repair it read -123.3 ps at 940 ps on 412 endpoints and -30.1 ps of hold at FF on 1,464.
+
+Routed
+------
+
+The clock report (``scripts/clock_report.tcl`` with ``CLOCK_ODB`` and ``CLOCK_SPEF`` set to the detailed-route stage's database and extraction, ``build/flow/reports/clock_report_route.txt``) on the fifth pass's detailed route, before the hold stage::
+
+   func ss clk: 15346 sinks, insertion 277.3 to 340.7 ps (mean 309.9), skew 63.4 ps
+     latest sinks
+       340.7 g_lane\[0\].u_interp/g_channel\[3\].x0_10\[0\]\[6\]$_DFFE_PP_/CLK
+   func tt clk: 15346 sinks, insertion 213.8 to 266.0 ps (mean 237.4), skew 52.2 ps
+   func ff clk: 15346 sinks, insertion 180.6 to 227.4 ps (mean 199.6), skew 46.8 ps
+   clock report: PASS
+
+========================== ============== ============== ============
+corner                     fourth tree    fifth tree     limit
+========================== ============== ============== ============
+SS insertion               355.4 ps       340.7 ps       350 ps
+SS skew                    55.4 ps        63.4 ps        80 ps
+TT insertion / skew        276.4 / 46.8   266.0 / 52.2   350 / 80
+FF insertion / skew        234.5 / 41.8   227.4 / 46.8   350 / 80
+========================== ============== ============== ============
+
+The fourth tree's figures are from release 1.0's final layout. The fifth tree routed 13.0 ps under its estimate (353.7 ps), not the 23.9 ps of the fourth tree, so the offset that the decision to route rested on (CR-1) did not hold for this tree, and the margin is 9.3 ps. The earliest sinks are now the SRAMs (277 to 281 ps), which widens the skew. The worst slew on the tree is 75.4 ps at SS at a leaf buffer's input. The hold stage adds buffers on data nets only and the finish adds fill, so the final layout's figures are expected near these, but the pending row stays until the clock report passes on both final layouts, which were not built in this pass.

@@ -31,3 +31,51 @@ The stages after the tree stage were run once in this pass. In the previous sess
 The second cause was the stage stamps. A stamp hashed the stage's committed inputs and its command, but not the tools, so a ``build/`` carried to a machine with another build of Yosys or OpenROAD kept results that those tools had not made. Release 1.0's fourth pass reused a synthesized netlist of an earlier build this way. The stamps now also hash the binaries of OpenROAD, Yosys, ABC and KLayout and every file of the flow scripts' folders and the ASAP7 platform (``flow/stage.sh``).
 
 Synthesis gave 102,653 cells, as in the rebuild of commit ddfc436, and the stages up to detailed placement gave that rebuild's figures: repair +40.1 / +0.1 ps and detailed placement +39.0 / -1.0 ps at 980 / 940 ps, with three endpoints failing 940 ps.
+
+Tree stage and global route
+---------------------------
+
+The tree stage (fifth tree) took 26 minutes, against 51 in the rebuild of ddfc436. The global-route stage first failed at its end: after repair, the incremental global route left overflow and stopped with ``GRT-0116`` ("Global routing finished with congestion"), 63 minutes in, with no database written. Its first global route had taken 25 minutes, of which nearly all were the router's 50 extra passes against overflow, and the only change those passes made was to drop the root rule's double spacing on three clock nets::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 1/50
+   ...
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_6_15__leaf_clk
+
+A global route of the tree stage's database in a session of its own with three passes reached no overflow in 28 seconds, after dropping the rule on six nets. The stage now runs three passes in every global route, lets the incremental route end with overflow and then routes the whole block again, and fails if any overflow is left. On the rerun the incremental route left no overflow:
+
+================= ========= =====================================
+step              seconds   note
+================= ========= =====================================
+pin access        437       12 threads
+global route      26        0 overflow, rule dropped on 6 nets
+repair_design     42
+setup repair      1,377     -106.2 to -26.4 ps at 940 ps
+hold repair       509       723 buffers, 10 ps margin
+incremental route 22        0 overflow
+stage             2,702     against 92 minutes in the rebuild
+================= ========= =====================================
+
+After repair the stage reads +11.9 / -28.1 ps at 980 / 940 ps, with 55 endpoints failing 940 ps, and +4.2 ps of hold at FF.
+
+Detailed routing
+----------------
+
+The keep-outs now stand only at the clock gates (40,869 blockages against 253,505), and the stage runs on 12 threads. The router's own memory figures (``DRT-0267``, which include the 1.6 GB that the session held before routing) place the memory in the routing passes' workers, not in pin access or track assignment:
+
+=========================== ========== ============ ===========
+phase                       elapsed    memory (MB)  markers
+=========================== ========== ============ ===========
+pin access                  6:58       2,206
+track assignment            0:29       4,186
+pass 1                      21:05      39,536       32,743
+pass 2                      24:12      41,183       4,037
+pass 3                      14:12      40,165       2,790
+pass 4                      8:00       40,101       63
+later passes                3:18       40,044       0
+whole route                 1:10:52    peak 44,880  0
+=========================== ========== ============ ===========
+
+The memory rises as each pass's workers are made (32 GB within the first 4 minutes of pass 1), which the router creates in batches and holds until a batch ends. The peak of 44.9 GB on 12 threads compares with 43.9 GB on 8 threads for the fourth pass with every cell's keep-outs, and leaves about 3 GB of the machine free, not a clear margin. The stage took 83 minutes with its extraction and reports (78 on 8 threads for the fourth pass, 2 hours 49 minutes for the rebuild of ddfc436). It ended with no marker in the router's count and no unrouted net, and extracted timing of +12.9 / -27.1 ps at 980 / 940 ps (20 endpoints failing 940 ps) and +1.2 ps of hold at FF.
+
+Not run in this pass: the routing repair's whole-block check, the finish, the ECO rounds, the views and both sign-off runs. The hold stage was started (see the README for how far it came).
