@@ -10,7 +10,7 @@ The picture is the final layout of the fourth pass after its hold stage and rout
 
 **Release 1.0 is signed off; the flow of this commit is not yet.** `signoff run --release` gave `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`) on the layouts of release 1.0 (commit b124655). Those layouts were built in parts across several sessions, and commit b124655 does not rebuild them (see *Release 1.0* below). The table gives release 1.0's figures, from the fourth pass and its release runs (`runs/closure_fourth.rst`, `runs/repair_release_fourth.rst`).
 
-The flow of this commit differs from release 1.0's: two runs from an empty `build/` now write the same databases, the clock tree is the fifth, and the routing stages were changed for memory and time (see *Fifth pass* below). It has been run from an empty `build/` through global routing, with detailed routing running when this was written; no layout of it has been routed to the end, extracted or signed off, so release 1.1 is open.
+The flow of this commit differs from release 1.0's: two runs from an empty `build/` now write the same databases, the clock tree is the fifth, and the routing stages were changed for memory and time (see *Fifth pass* below). It has been run from an empty `build/` through detailed routing, which ended with no marker. On that routed layout the clock report passes at every corner, with 340.7 ps of insertion at SS. The stages after it (hold stage, routing repair, finish, ECO, views) and the sign-off runs have not run to the end on this flow, so nothing of it is signed off and release 1.1 is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,9 +44,10 @@ Release 1.0 is commit b124655, signed off by the release runs as `SIGNOFF PASS f
 The fifth pass runs the flow of this commit from an empty `build/` (`runs/rebuild_fifth.rst`, `runs/clock_tree_fifth.rst`).
 
 - Rebuild. The scan-swap stage removed unused tie nets in the order of their objects' addresses, which change from run to run, so two runs from the same floorplan wrote different databases. It now removes them by name. Two clones built side by side wrote the same databases from synthesis through the tree stage. The stage stamps also hash the tool binaries and the flow's platform and script files.
-- Fifth clock tree. The builder takes the clock gates as macro sinks with a tree of their own and delays a second tree for the ungated registers to match. Tree buffers at most every 70 um drop the buffers of the short lower levels, which takes one stage out of the latest paths, and gates of at most eight registers let the builder's balance end both trees together. The tree stage estimates 312.3 to 353.7 ps at SS before repair (fourth tree's settings on the same placement: 342.6 to 379.8 ps), which the fourth tree's estimate-to-routed offset of 23.9 ps would put at about 330 ps. The change was reviewed before routing (`doc/design_review.rst`, CR-1 to CR-9). The tree stage took 26 minutes (51 in the rebuild of commit ddfc436), with +29.6 / -10.4 ps at 980 / 940 ps and +7.1 ps of hold at FF.
+- Fifth clock tree. The builder takes the clock gates as macro sinks with a tree of their own and delays a second tree for the ungated registers to match. Tree buffers at most every 70 um drop the buffers of the short lower levels, which takes one stage out of the latest paths, and gates of at most eight registers let the builder's balance end both trees together. The tree stage estimates 312.3 to 353.7 ps at SS before repair (fourth tree's settings on the same placement: 342.6 to 379.8 ps). The change was reviewed before routing (`doc/design_review.rst`, CR-1 to CR-9). The tree stage took 26 minutes (51 in the rebuild of commit ddfc436), with +29.6 / -10.4 ps at 980 / 940 ps and +7.1 ps of hold at FF.
 - Global route. The only overflow is on a few clock nets with the root rule's double spacing, which the router clears by dropping the rule on them. Three overflow passes instead of 50 took the global route from 25 minutes to 25 seconds, and the stage from 92 minutes (rebuild of ddfc436) to 45, with pin access on 12 threads. After repair: +11.9 / -28.1 ps, 0 overflow.
-- Detailed routing. The V1 keep-outs stand only at the clock gates, and routing runs on 12 threads. The router's memory is in its first pass's workers, not in pin access (2.3 GB) or track assignment (4.3 GB); the first pass peaked at 41.7 GB on 12 threads and took 21 minutes, with 32,743 markers.
+- Detailed routing. The V1 keep-outs stand only at the clock gates (40,869 against 253,505), and routing runs on 12 threads. The router's memory is in its passes' workers, not in pin access (2.2 GB) or track assignment (4.2 GB). The route ended with no marker after 71 minutes (stage 83), with a peak of 44.9 GB, and read +12.9 / -27.1 ps at 980 / 940 ps and +1.2 ps of hold at FF after extraction.
+- Routed clock. The clock report on the detailed-route layout passes: 277.3 to 340.7 ps at SS (skew 63.4 ps), 213.8 to 266.0 ps at TT and 180.6 to 227.4 ps at FF. The tree routed 13 ps under its estimate, not the fourth tree's 23.9 ps.
 
 ### Post-route hold stage
 
@@ -68,9 +69,9 @@ On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them re
 
 ## Open items
 
-- Release 1.1. The fifth pass has run from an empty `build/` through global routing; its detailed route, hold stage, routing repair, ECO rounds, sign-off runs and views have not yet run to the end, and no `make signoff` has run as one target from an empty `build/`.
-- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). The fifth tree's estimate is 353.7 ps before routing and about 330 ps with the fourth tree's offset; the row stays pending until the clock report passes on both final layouts.
-- Time budget. Measured in this pass: synthesis to detailed placement 30 minutes, tree stage 26, global-route stage 45, the first detailed-routing pass 21. The remaining detailed-routing passes, the hold stage, the ECO and the sign-off runs have not been timed on this flow, so whether `make signoff` fits 5.5 hours is not known.
+- Release 1.1. The fifth pass has run from an empty `build/` through detailed routing; its hold stage, routing repair, ECO rounds, sign-off runs and views have not run to the end, and no `make signoff` has run as one target from an empty `build/`.
+- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). The fifth tree reads 340.7 ps at SS on the fifth pass's detailed route, a margin of 9.3 ps; the row stays pending until the clock report passes on both final layouts.
+- Time budget. Measured in this pass: synthesis to detailed placement 30 minutes, tree stage 26, global-route stage 45, detailed-route stage 83, 3 hours 4 minutes in all. The hold stage, the finish, the ECO and the sign-off runs (45 minutes on release 1.0) have not been timed on this flow, so whether `make signoff` fits 5.5 hours is not yet shown. Detailed routing's peak of 44.9 GB leaves about 3 GB of the machine free.
 - Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for the routed layout and sign-off's clocks check.
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
