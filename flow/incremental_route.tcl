@@ -3,13 +3,11 @@
 # the fourth pass three such routes stopped with DRT-1231 ("Pin ... does not
 # have access point") on pins of nets that the repair had not touched, a new
 # pin each time: two SE pins of scan flops and the D pin of another scan flop.
-# Those routes ran with V1 blockages around the V1 cuts inside every cell, the
-# scan flops' cuts among them, which with the routed neighbours' wires are the
-# likely reason that no access point was left. The blockages now stand only at
-# the clock gates (flow/v1_keepouts.tcl).
-# If a route still stops on DRT-1231, the named pins' nets lose their wires
-# and the route runs again, and after a second stop every wire is destroyed
-# and the whole block is routed from its guides.
+# On the fifth pass, with no cell moved and no V1 blockage at the flops, the
+# route of 111 nets stopped the same way on the SE pin of a scan flop in its
+# first pass, so the cause is still open. A route that stops on DRT-1231
+# reroutes the named pins' nets, and after a second stop every wire is
+# destroyed and the whole block is routed from its guides.
 source [file join [file dirname [info script]] v1_keepouts.tcl]
 
 # Every wire of a net that is neither a supply nor special is destroyed; the

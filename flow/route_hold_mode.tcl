@@ -89,9 +89,8 @@ foreach inst [$block getInsts] {
 }
 # placement of the new cells
 # Every cell that was there before is locked while the legalizer runs, so
-# that only the hold buffers move. A routed cell that moves keeps wires that
-# no longer end on its pins' access points, which stops the detailed router
-# with DRT-1231 on a net that the repair never touched.
+# that only the hold buffers move. A routed cell that moved would keep wires
+# that no longer end on its pins, and only the nets without a wire are routed.
 if {$hold_buffers > 0} {
   set locked {}
   foreach inst [$block getInsts] {

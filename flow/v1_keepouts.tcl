@@ -7,9 +7,9 @@
 # nearest corner lies 23.5 nm away, and a wider blockage would also push away
 # the router's normal 25.5 nm diagonal vias. Only the gates get them, since
 # the case comes from the access point of the gate's CLK pin, which lies
-# beside that cut in every instance. Blockages around every cell's cuts
-# (253,505, most of them in the scan flops) also close access points on the
-# flops' pins once their neighbours are routed.
+# beside that cut in every instance. Around every cell's cuts the router held
+# 253,505 blockages, most of them in the scan flops, and each is an object of
+# its own in every routing worker that covers it.
 # The caller removes the blockages before it writes the database.
 proc add_v1_keepouts {} {
   set block [ord::get_db_block]

@@ -79,3 +79,12 @@ whole route                 1:10:52    peak 44,880  0
 The memory rises as each pass's workers are made (32 GB within the first 4 minutes of pass 1), which the router creates in batches and holds until a batch ends. The peak of 44.9 GB on 12 threads compares with 43.9 GB on 8 threads for the fourth pass with every cell's keep-outs, and leaves about 3 GB of the machine free, not a clear margin. The stage took 83 minutes with its extraction and reports (78 on 8 threads for the fourth pass, 2 hours 49 minutes for the rebuild of ddfc436). It ended with no marker in the router's count and no unrouted net, and extracted timing of +12.9 / -27.1 ps at 980 / 940 ps (20 endpoints failing 940 ps) and +1.2 ps of hold at FF.
 
 Not run in this pass: the routing repair's whole-block check, the finish, the ECO rounds, the views and both sign-off runs. The hold stage was started (see the README for how far it came).
+
+Hold stage
+----------
+
+The hold stage ran with every earlier cell locked while the new buffers were legalized. The functional session added 51 hold buffers (hold at FF +1.2 to +7.0 ps before routing, no cell moved, 7 new cells given their rows' orientation) and the shift session 2 (109 and then 111 nets to route). The incremental detailed route of those nets stopped in its first pass, 13 minutes after pin access, at 43 GB::
+
+   [ERROR DRT-1231] Pin g_lane\[0\].u_collector/entry_data\[1880\]$_DFFE_PP_/SE does not have access point
+
+No cell had moved and no keep-out stood at a flop, so the two suspected causes of the fourth pass's stops are ruled out for this one. The stage then destroyed the named net's wires and started the route again, which had not ended when this record was written. The hold stage's time, memory and result on this flow are therefore not known.

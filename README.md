@@ -51,7 +51,7 @@ The fifth pass runs the flow of this commit from an empty `build/` (`runs/rebuil
 
 ### Post-route hold stage
 
-`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). On the fourth pass the incremental route stopped three times with DRT-1231 on pins of scan flops whose nets the repair had not touched. The router raises DRT-1231 when a routed net's wire no longer ends on an access point of its pin, and the legalizer had been free to move routed cells to make room for the buffers, so the stage now locks them and fails if one moves. A DRT-1231 stop still reroutes the named pins' nets, and a second one routes the whole block from its guides. This stage has not yet run with these changes. On the fourth pass, with the full route, it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift).
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). On the fourth pass the incremental route stopped three times with DRT-1231 on pins of scan flops whose nets the repair had not touched. The router raises DRT-1231 when a routed net's wire no longer ends on an access point of its pin, and two causes were suspected: routed cells moved by the legalizer, and the V1 keep-outs around the flops' own cuts. On the fifth pass the stage locked every earlier cell (none moved), no keep-out stood at a flop, and the route of the 111 changed nets still stopped with DRT-1231 on the SE pin of a scan flop (`g_lane[0].u_collector/entry_data[1880]`) in its first pass, 20 minutes into the routing session, so neither cause holds and the cause is still open. A DRT-1231 stop reroutes the named pins' nets, and a second one routes the whole block from its guides; that retry was running when this was written and has not been seen to end. On the fourth pass, with the full route, it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift).
 
 ### Routing repair
 
@@ -72,6 +72,7 @@ On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them re
 - Release 1.1. The fifth pass has run from an empty `build/` through detailed routing; its hold stage, routing repair, ECO rounds, sign-off runs and views have not run to the end, and no `make signoff` has run as one target from an empty `build/`.
 - Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). The fifth tree reads 340.7 ps at SS on the fifth pass's detailed route, a margin of 9.3 ps; the row stays pending until the clock report passes on both final layouts.
 - Time budget. Measured in this pass: synthesis to detailed placement 30 minutes, tree stage 26, global-route stage 45, detailed-route stage 83, 3 hours 4 minutes in all. The hold stage, the finish, the ECO and the sign-off runs (45 minutes on release 1.0) have not been timed on this flow, so whether `make signoff` fits 5.5 hours is not yet shown. Detailed routing's peak of 44.9 GB leaves about 3 GB of the machine free.
+- Post-route hold stage. Its incremental route still stops on DRT-1231 with no cell moved and no keep-out at the flops; its retries have not been seen to end, so the stage's time and memory on this flow are not known.
 - Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for the routed layout and sign-off's clocks check.
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
