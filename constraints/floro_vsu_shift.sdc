@@ -24,9 +24,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fak
 # Shift mode holds the test mode high, which bypasses the reset synchronizers so
 # that the reset pins drive the resets directly.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode holds the scan enable high, which selects the scan inputs of every
-# flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan enable high at the scan flops, which selects their
+# scan inputs. The clock gates' test enables are left to the timed port, since
+# a constant there stops OpenSTA from passing the clock through the gate, and
+# every gated register would be unclocked. Before the scan stage the netlist
+# has no scan flops and the case matches nothing.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -38,6 +44,12 @@ set_load 4 [all_inputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
+
+# scan enable
+# The scan enable reaches the clock gates' test enables, so it is timed like
+# the other pins. Gates on pclk take it across the clocks.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # scan chains
 # Chains 0 to 14 shift on clk and chain 15 on pclk.

@@ -81,7 +81,10 @@ module vsu_cdc
 
   // a write is busy until a request launched after it has been acknowledged
   assign cfg_busy = update_pending | update_sent;
-  assign core_status = {core_reset_seen, status_data};
+
+  // the status register clears one pclk edge after the synchronized core reset rises, so the
+  // status bits are masked by it to read 0 in the same read
+  assign core_status = {core_reset_seen, status_data & {3{~core_reset_seen}}};
 
   // clk side
   vsu_sync u_sync_req (
@@ -130,10 +133,11 @@ module vsu_cdc
   // already shows the flag cleared
   assign error_clear = captured & clear_captured;
 
+  // ack_data has no reset, since the pclk side can still capture it for two pclk edges after a
+  // core reset drops ack. It changes only one cycle after a capture, while the pclk side sees ack
+  // low.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_data <= '0;
-    end else if (captured) begin
+    if (captured) begin
       ack_data <= {configured, mode_query, load_error & ~error_clear};
     end
   end
