@@ -126,7 +126,7 @@ address name   access reset       fields
 0x008   STATUS RO     0x0000_0000 [0] load error; [1] query mode; [2] core configured; [3] core in reset
 ======= ====== ====== =========== ==================================================================
 
-STATUS bits 0 to 2 are the core status of the last acknowledged handshake and are 0 while either domain is in reset. Bit 3 follows the core reset through a synchronizer.
+STATUS bits 0 to 2 are the core status of the last acknowledged handshake and are 0 while either domain is in reset. Bit 3 follows the core reset through a synchronizer, and bits 0 to 2 read 0 in every read in which bit 3 reads 1.
 
 Reads, and writes other than CTRL writes, complete in the first access cycle (pready high when psel and penable are high). A CTRL write holds apb_pready low until the core has acknowledged a request that carries the written value, so a completed write is in force in the core. While STATUS[3] is 1 a CTRL write completes at once, and the resend after reset delivers it. An access to any other address, or a write to ID or STATUS, completes at once with apb_pslverr = 1 and has no effect. apb_prdata is 0 except during a read.
 

@@ -195,7 +195,7 @@ The table is written for presetn. For rst_n the first two steps swap clocks and 
 Crossings
 ---------
 
-Configuration and status cross in ``vsu_cdc`` by one four-phase request and acknowledge handshake with the pclk side as master. The request carries {error_clear, dilation}, held stable while req is high. The acknowledge carries the core status {configured, query mode, load error}, held stable while ack is high. The pclk side repeats the request continuously, so status is refreshed and the configuration is sent again after any reset. A CTRL write completes only when a request carrying its value has been acknowledged, and error_clear is sent in exactly one request.
+Configuration and status cross in ``vsu_cdc`` by one four-phase request and acknowledge handshake with the pclk side as master. The request carries {error_clear, dilation}, held stable while req is high. The acknowledge carries the core status {configured, query mode, load error}, which changes only in the cycle after a capture, while ack is low, and keeps its value through a core reset, so it is stable whenever the pclk side can see ack high. The pclk side repeats the request continuously, so status is refreshed and the configuration is sent again after any reset. A CTRL write completes only when a request carrying its value has been acknowledged, and error_clear is sent in exactly one request.
 
 The core sets ``configured`` when it captures a request, and the dilation is then in force. It clears ``configured`` on its own reset and while it sees the pclk domain in reset. Each side clears its end of the handshake while it sees the other domain in reset.
 
@@ -205,7 +205,7 @@ signal                        from        to          scheme
 req                           pclk        clk         two-flop synchronizer (``vsu_sync``)
 configuration data            pclk        clk         held stable while req is high, captured on req
 ack                           clk         pclk        two-flop synchronizer
-status data                   clk         pclk        held stable while ack is high, captured on ack
+status data                   clk         pclk        stable while ack is seen high, captured on ack
 core in reset, pclk in reset  each        other       two-flop synchronizer
 rst_n, presetn                pin         own domain  two-flop reset synchronizer
 test_mode, scan_en            pin         both        static in each mode

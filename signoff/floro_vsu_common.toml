@@ -67,7 +67,7 @@ reason = "each domain's synchronized reset reaches the other domain only through
 scheme = "qualified"
 from = ["u_cdc.ack_data"]
 to = ["u_cdc.core_status"]
-reason = "status is held while the acknowledge is high and captured on the synchronized acknowledge"
+reason = "the status data has no reset and changes only in the cycle after a capture, while the acknowledge is low, so it is stable whenever the synchronized acknowledge can be high, core reset included, and it is captured on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
