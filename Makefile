@@ -32,7 +32,7 @@ export VSU_CLK_PERIOD_PS := 940
 LATER := scan_swap place scan_stitch repair detail_place cts global_route detail_route route_hold route_repair finish
 BUILT := synth floorplan pdn $(shell for stage in $(LATER); do [ -f flow/$$stage.tcl ] || break; echo $$stage; done)
 
-.PHONY: all synth floorplan pdn $(LATER) gds final clock-report ci-place early floorplan-check scan-sim bump-sources four-state tag-check vt-mix utilization signoff function ci clean
+.PHONY: all synth floorplan pdn $(LATER) gds final clock-report ci-place early floorplan-check constraints-check scan-sim bump-sources four-state tag-check vt-mix utilization signoff function ci clean
 
 all: $(lastword $(BUILT))
 
@@ -233,8 +233,12 @@ eco-disturbance: eco
 	ECO_START_ODB=$(FINAL)/floro_vsu.odb ECO_FINAL_ODB=$(ECO)/floro_vsu.odb ECO_REPORT=build/eco/disturbance.rpt \
 	  openroad -exit -no_init -threads 1 scripts/eco_disturbance.tcl
 
-clock-report: finish
+# Both revisions are measured, since the ECO's Vt swaps change the clock pins'
+# loads.
+clock-report: finish eco
 	$(OPENROAD) scripts/clock_report.tcl
+	CLOCK_ODB=$(ECO)/floro_vsu.odb CLOCK_SPEF=$(ECO)/floro_vsu.spef CLOCK_REPORT=build/eco/clock_report.txt \
+	  $(OPENROAD) scripts/clock_report.tcl
 
 # CI runs the flow through global placement.
 ci-place: place
@@ -246,6 +250,15 @@ early:
 # checks of the placed design
 floorplan-check: detail_place
 	IN_ODB=$(DB)/4_4_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Both modes' constraints on the scan-stitched, placed netlist. The floorplan
+# stage checks them only before scan, where no register sits behind a scan
+# enable.
+constraints-check: detail_place
+	@mkdir -p $(REPORTS)/placed
+	for mode in func shift; do \
+	  IN_ODB=$(DB)/4_4_dpl.odb REPORT_DIR=$(REPORTS)/placed VSU_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl || exit 1; \
+	done
 
 SCAN_ODB ?= $(DB)/4_4_dpl.odb
 scan-sim: detail_place
@@ -279,7 +292,7 @@ signoff: final eco
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	tail -n 3 build/signoff_base.log build/signoff_eco.log; \
-	$(MAKE) --no-print-directory clock-report four-state tag-check floorplan-check || status=1; \
+	$(MAKE) --no-print-directory clock-report four-state tag-check floorplan-check constraints-check || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL)/floro_vsu.odb || status=1; \
 	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(FINAL)/floro_vsu.odb || status=1; \
 	$(MAKE) --no-print-directory vt-mix utilization CHECK_ODB=$(ECO)/floro_vsu.odb || status=1; \
@@ -295,7 +308,7 @@ ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory function tag-check > build/function.log 2>&1 & \
 	  function_job=$$!; \
-	  $(MAKE) --no-print-directory detail_place floorplan-check early; flow_status=$$?; \
+	  $(MAKE) --no-print-directory detail_place floorplan-check constraints-check early; flow_status=$$?; \
 	  wait $$function_job; function_status=$$?; \
 	  cat build/function.log; \
 	  echo "flow and placed checks: exit $$flow_status, function checks: exit $$function_status"; \

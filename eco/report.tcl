@@ -14,6 +14,7 @@ set ::env(VSU_CLK_PERIOD_PS) 940
 read_spef $::env(IN_SPEF)
 read_constraints
 read_spef $::env(IN_SPEF)
+check_constraints [file rootname $report_file]_check_setup_$mode.txt
 
 set report [open $report_file a]
 puts $report "after, extracted, $mode mode"

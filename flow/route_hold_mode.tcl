@@ -74,6 +74,7 @@ set unrouted {}
 set ::env(VSU_CLK_PERIOD_PS) 980
 read_constraints
 read_spef $::env(IN_SPEF)
+check_constraints $::env(REPORT_DIR)/check_setup_route_hold_$mode.txt
 set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]

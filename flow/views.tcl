@@ -24,6 +24,7 @@ file delete {*}$views
 set ::clock_tree_built 1
 read_spef $::env(IN_SPEF)
 read_constraints
+check_constraints [file dirname $views_dir]/[file tail $views_dir]_check_setup_$mode.txt
 write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
 
 # abstract and layout

@@ -136,13 +136,6 @@ set report [open $report_file w]
 set ::clock_tree_built 1
 foreach mode {func shift} {
   read_sdc constraints/floro_vsu_$mode.sdc
-  # An ICG with its test enable held at 1 passes no rising edge in OpenSTA,
-  # which would leave every gated register without a clock in shift mode. The
-  # case is lifted for this report, since the gate's clock path is the same
-  # whatever its enable.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
   read_spef $spef_file
   set slew_limit [clock_slew_limit]
 
