@@ -111,7 +111,7 @@ weight       weight of channel c in byte c, signed INT8
 
 A voxel beat is written in one cycle, an offset beat in two and a weight beat in four, and axis_tready paces the beats accordingly. A packet whose tlast beat carries axis_tuser = 1 ends the load set, and the core enters QUERY mode after that packet's last write.
 
-A packet shorter than its table keeps the words it wrote and sets the load error. In a longer packet the beats past the table's end are taken and dropped until tlast, and the load error is set. A packet with tdest 3 is taken and dropped and sets the load error. A packet with an error still ends the load set when its tuser is 1. The load error is sticky and is cleared by a CTRL write with bit 8 set.
+A packet shorter than its table keeps the words it wrote and sets the load error. In a longer packet the beats past the table's end are taken and dropped until tlast, and the load error is set. A packet with tdest 3 is taken and dropped and sets the load error. Dropped beats are taken one a cycle. A packet with an error still ends the load set when its tuser is 1. The load error is sticky and is cleared by a CTRL write with bit 8 set.
 
 Registers
 ---------
@@ -126,21 +126,21 @@ address name   access reset       fields
 0x008   STATUS RO     0x0000_0000 [0] load error; [1] query mode; [2] core configured; [3] core in reset
 ======= ====== ====== =========== ==================================================================
 
-STATUS bits 0 to 2 are the core status of the last acknowledged handshake and are 0 while either domain is in reset. Bit 3 follows the core reset through a synchronizer, and bits 0 to 2 read 0 in every read in which bit 3 reads 1.
+STATUS bits 0 to 2 are the core status of the last acknowledged handshake and are 0 while either domain is in reset. They show the core status as it was at most 9 pclk cycles before the read completes, except that they read 0 in a read that completes by the sixth pclk edge after presetn rises. Bit 3 follows the core reset through a synchronizer, and bits 0 to 2 read 0 in every read in which bit 3 reads 1.
 
-Reads, and writes other than CTRL writes, complete in the first access cycle (pready high when psel and penable are high). A CTRL write holds apb_pready low until the core has acknowledged a request that carries the written value, so a completed write is in force in the core. While STATUS[3] is 1 a CTRL write completes at once, and the resend after reset delivers it. An access to any other address, or a write to ID or STATUS, completes at once with apb_pslverr = 1 and has no effect. apb_prdata is 0 except during a read.
+Reads, and writes other than CTRL writes, complete in the first access cycle (pready high when psel and penable are high). A CTRL write holds apb_pready low until the core has acknowledged a request that carries the written value, so a completed write is in force in the core. A CTRL write completes at the latest in its eleventh access cycle, not counting access cycles that end before the third pclk edge after presetn rises. Once a CTRL write with bit 8 has completed, STATUS[0] reads 0 until a later load error, and a load error raised while the write is pending may count as later. While STATUS[3] is 1 a CTRL write completes at once, and the resend after reset delivers its dilation. Its error clear is dropped, since the core reset has cleared the load error. Note that a load error raised after the core reset ends, while STATUS[3] still reads 1, is not cleared by such a write. An access to any other address, or a write to ID or STATUS, completes at once with apb_pslverr = 1 and has no effect. apb_prdata is 0 except in the access phase of a read (apb_psel and apb_penable high, apb_pwrite low).
 
 Concurrent requests
 -------------------
 
 Two lanes' corners on one bank
-    The bank grants the older beat first. Corners of the two samples of one beat are ordered by a priority bit that toggles every cycle. Only latency changes, and the results are the same in either order.
+    The bank grants the older beat first. Between corners of the two samples of one beat, lane 0 wins a tie at the third clk edge after rst_n rises (the first in test mode), and the lanes alternate at every edge after it. Only latency changes, and the results are the same in either order.
 
 Two entries of one lane on one bank
     The older entry is granted first. Results keep query order.
 
 A load against queries
-    Loads and queries never overlap. In QUERY mode axis_tready is low and load beats wait, without limit. A beat with tile_end switches the core to LOAD mode, and query_ready stays low from the cycle after its acceptance. axis_tready rises only after every result of the tile has been accepted at the result port and every credit has returned. In LOAD mode query_ready is low and query beats wait. query_ready rises after the last write of the packet that ends the load set. A load and a query offered in the same cycle are never both taken.
+    Loads and queries never overlap. In QUERY mode axis_tready is low and load beats wait, without limit. A beat with tile_end switches the core to LOAD mode, and query_ready stays low from the cycle after its acceptance. axis_tready rises at the first clk edge after the tile's last result is accepted or at the second after its tile_end beat is accepted, whichever is later. In LOAD mode query_ready is low and query beats wait. query_ready rises at the second clk edge after the acceptance of the tlast beat that ends the load set if that beat is a voxel beat or is dropped, at the third if it is an offset beat and at the fifth if it is a weight beat, provided the core holds a configuration. A load and a query offered in the same cycle are never both taken.
 
 APB writes during traffic
     Each query beat uses the dilation in force in the core at its acceptance. A beat accepted after a CTRL write has completed uses the new value. For a beat accepted while the write is pending, the order is free, and it uses either the old or the new value. Two CTRL writes are delivered in order, because the second cannot start before the first completes. An error clear and a load error raised in the same period may be seen in either order.
@@ -149,13 +149,13 @@ Result backpressure
     While result_ready is low the result beat is held. The output buffers take every result already in flight, and once every output credit is in use query_ready goes low. No query, result or credit is lost, and the flow resumes when result_ready rises.
 
 Reset of the core domain (rst_n)
-    The synchronized reset asserts at the second clk edge after the pin falls. A transfer at either of those two edges may complete on any clk port and is then discarded by the reset. An accepted query gets no result, and an accepted load beat may or may not be written. From the synchronized assertion until it is released, two clk edges after the pin rises, query_ready, axis_tready and result_valid are low. The core then starts in LOAD mode, not configured, with undefined table contents, and a load set is needed before queries. The APB port keeps working. STATUS[3] reads 1, and a CTRL write completes at once and is delivered by the resend.
+    The synchronized reset asserts at the second clk edge after the pin falls. A transfer at either of those two edges may complete on any clk port and is then discarded by the reset. An accepted query gets no result, and an accepted load beat may or may not be written. From the synchronized assertion until it is released, two clk edges after the pin rises, query_ready, axis_tready and result_valid are low. The core then starts in LOAD mode, not configured, with undefined table contents, and a load set is needed before queries. The rest of a packet cut by the reset is taken as a new packet, starting again at beat 0. It ends the load set if its tuser is 1, and when the cut packet had its table's length it is short and sets the load error. The load set must be sent again from its first packet, after a beat with tile_end if the rest ended the load set. The APB port keeps working. STATUS[3] reads 1, and a CTRL write completes at once and its dilation is delivered by the resend.
 
 Reset of the APB domain (presetn)
-    The synchronized reset asserts at the second pclk edge after the pin falls. An APB transfer completing at either of those edges is then discarded, and a write to CTRL is lost. From the synchronized assertion until two pclk edges after the pin rises, apb_pready is low. The registers return to their reset values and the default configuration (dilation 1) is sent to the core. From the time the core sees the APB reset until that configuration arrives, query_ready is low. Queries already accepted complete with their own dilation, results continue to flow, and loads are not affected.
+    The synchronized reset asserts at the second pclk edge after the pin falls. An APB transfer completing at either of those edges is then discarded, and a write to CTRL is lost. From the synchronized assertion until two pclk edges after the pin rises, apb_pready is low. The registers return to their reset values and the default configuration (dilation 1) is sent to the core. From the time the core sees the APB reset until that configuration arrives, between the third and the fourth pclk edge after presetn rises, query_ready is low. Queries already accepted complete with their own dilation, results continue to flow, and loads are not affected.
 
 Both resets together
     Each domain behaves as above, and the configuration is sent once both are released.
 
 First cycle after a reset
-    A transfer can complete at the earliest at the third edge of the port's clock after the pin rises. An APB access offered in the first cycle after release completes normally once apb_pready rises.
+    A transfer can complete at the earliest at the third edge of the port's clock after the pin rises. axis_tready rises at the third clk edge after rst_n rises. An APB access whose setup phase starts in the first pclk cycle after presetn rises completes normally once apb_pready rises.

@@ -111,7 +111,7 @@ Arbitration
 
 Each lane has a collector of ENTRIES entries, a circular queue in beat order. An entry holds the sample's fractions, point, class addresses, the mask ``bank_pending[15:0]`` of banks still to be read and the corner data. A sample enters with its in-tile corners pending.
 
-Every pending bit requests its bank, and each bank grants at most one request a cycle. Within a lane the entry nearest the head wins. Between the two lanes' candidates the older beat wins by a wrap-around compare of the 5-bit tags. The tags of two live entries differ by at most ENTRIES + FIFO_DEPTH - 1 = 13, because a lane holds at most that many beats from its head to the newest accepted one, so the compare is exact. When both candidates carry the same tag, a priority bit that toggles every cycle picks the lane, lane 0 in the first cycle after reset.
+Every pending bit requests its bank, and each bank grants at most one request a cycle. Within a lane the entry nearest the head wins. Between the two lanes' candidates the older beat wins by a wrap-around compare of the 5-bit tags. The tags of two live entries differ by at most ENTRIES + FIFO_DEPTH - 1 = 13, because a lane holds at most that many beats from its head to the newest accepted one, so the compare is exact. When both candidates carry the same tag, a priority bit that toggles every cycle picks the lane. The edge at which lane 0 first wins after reset is given in *Floro-VSU interface*, section Concurrent requests.
 
 Only the two candidates of a bank are compared, and they are never more than seven beats apart. Take lane 1's candidate as the older, and follow it from the cycle in which lane 1 starts to request the bank after a time without a request. The candidate has then just entered lane 1's collector, and lane 0 holds no beat more than five beyond it, because a beat is accepted only while lane 1 has a FIFO credit, and the six credits cover the beats that lane 1 has not yet taken in. In each later cycle the bank is granted to one of the lanes. If lane 1 gets it, lane 1's next candidate is at least one beat newer while lane 0 takes in at most one new beat, so lane 0's newest beat gets no further ahead. If lane 0 gets it, the granted entry is no younger than lane 1's candidate and stays in lane 0's collector until its data returns three edges later, so in the next cycle lane 0's newest beat is at most ENTRIES - 1 = 7 beats beyond lane 1's candidate. Lane 0's candidate is never newer than lane 0's newest beat, which bounds the distance at seven. The case in which lane 0's candidate is the older is the mirror image.
 
@@ -163,7 +163,7 @@ Loading and mode
 
 Loads and queries exclude each other in hardware, because every SRAM has a single port. A mode register in the core selects LOAD or QUERY. The core enters LOAD after every core reset and after a query beat with tile_end is accepted. It enters QUERY after the last write of a packet whose last beat carries axis_tuser = 1, which ends a load set.
 
-In LOAD, query_ready is low. axis_tready rises only when the pipeline is idle (every credit returned and the query register empty) and the load beat register can take a beat. In QUERY, axis_tready is low and load beats wait. A voxel beat writes its four banks in one cycle. An offset beat takes two write cycles and a weight beat four, and axis_tready paces the beats. Table contents survive a mode change, so a load set may contain only the tables that change. The packet formats and error rules are given in *Floro-VSU interface*, section Load stream.
+In LOAD, query_ready is low. axis_tready rises only when the pipeline is idle (every credit returned and the query register empty) and the load beat register can take a beat. The edges at which it rises after a reset and after a tile are given in *Floro-VSU interface*, section Concurrent requests. In QUERY, axis_tready is low and load beats wait. A voxel beat writes its four banks in one cycle. An offset beat takes two write cycles and a weight beat four, and axis_tready paces the beats. Table contents survive a mode change, so a load set may contain only the tables that change. The packet formats and error rules are given in *Floro-VSU interface*, section Load stream.
 
 Registers
 ---------
@@ -195,7 +195,7 @@ The table is written for presetn. For rst_n the first two steps swap clocks and 
 Crossings
 ---------
 
-Configuration and status cross in ``vsu_cdc`` by one four-phase request and acknowledge handshake with the pclk side as master. The request carries {error_clear, dilation}, held stable while req is high. The acknowledge carries the core status {configured, query mode, load error}, which changes only in the cycle after a capture, while ack is low, and keeps its value through a core reset, so it is stable whenever the pclk side can see ack high. The pclk side repeats the request continuously, so status is refreshed and the configuration is sent again after any reset. A CTRL write completes only when a request carrying its value has been acknowledged, and error_clear is sent in exactly one request.
+Configuration and status cross in ``vsu_cdc`` by one four-phase request and acknowledge handshake with the pclk side as master. The request carries {error_clear, dilation}, held stable while req is high. The acknowledge carries the core status {configured, query mode, load error}, which changes only in the cycle after a capture, while ack is low, and keeps its value through a core reset, so it is stable whenever the pclk side can see ack high. The pclk side repeats the request continuously, so status is refreshed and the configuration is sent again after any reset. Outside a core reset, a CTRL write completes only when a request carrying its value has been acknowledged, and error_clear is sent in exactly one request.
 
 The core sets ``configured`` when it captures a request, and the dilation is then in force. It clears ``configured`` on its own reset and while it sees the pclk domain in reset. Each side clears its end of the handshake while it sees the other domain in reset.
 
