@@ -1474,6 +1474,91 @@ module floro_vsu_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // back-to-back STATUS reads across a minimum-length core reset. Each trial moves the fall four
+  // clk cycles and 0.055 of a cycle later, so the trials span three reads and the whole clk cycle.
+  // The status handshake repeats on its own, and odd trials start the reads a pclk cycle later so
+  // that each of its phases meets both pclk cycles of a read.
+  task automatic status_across_core_reset();
+    int ids [10];
+    apb_response_t response;
+    logic [31:0] data;
+    realtime fall_time;
+    realtime fall_edge;
+    longint unsigned fall_pclk;
+    longint unsigned rise_pclk;
+    string phase;
+    string read;
+    bit rise_seen;
+    bit fall_seen;
+    for (int trial = 0; trial < 16; trial++) begin
+      ctrl_write(apb_dilation, 1'b1);
+      poll_status(STATUS_ERROR, 1'b0);
+      apb_expect_read(ADDR_STATUS, 32'h6);
+
+      // a request posted at a pclk edge races the APB master, so post half a cycle away
+      #((2.5 + real'(trial % 2)) * PCLK_PERIOD_NS);
+      foreach (ids[i])
+        apb_post(1'b0, ADDR_STATUS, 32'h0, ids[i]);
+      while (!apb_started.exists(ids[1]))
+        @(posedge clk);
+      clock_cycles(4 * trial);
+      #((0.05 + 0.055 * trial) * period_ns);
+      fall_time = $realtime;
+      fall_edge = pclk_edge_time;
+      fall_pclk = pclk_cycle;
+      phase = $sformatf("rst_n fell at %0t, %0.3f ns after pclk and %0.3f ns after clk",
+                        fall_time, fall_time - fall_edge, fall_time - clk_edge_time);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      rise_pclk = pclk_cycle;
+
+      // every read in order
+      rise_seen = 1'b0;
+      fall_seen = 1'b0;
+      foreach (ids[i]) begin
+        apb_wait(ids[i], response);
+        apb_started.delete(ids[i]);
+        data = response.rdata;
+        read = $sformatf("STATUS read %0d, %0.1f ns after the fall,", i,
+                         fall_edge + real'(longint'(response.done_pclk) - longint'(fall_pclk)) * PCLK_PERIOD_NS - fall_time);
+        if (response.aborted || response.slverr) begin
+          fail($sformatf("%s failed (aborted %b, pslverr %b, %s)", read, response.aborted, response.slverr, phase));
+        end else if (data[STATUS_CORE_RESET]) begin
+          if (data[2:0] != 3'b000)
+            fail($sformatf("%s gave %08h, bits 0 to 2 must read 0 while bit 3 reads 1 (%s)", read, data, phase));
+          if (response.done_pclk <= fall_pclk)
+            fail($sformatf("%s gave bit 3 set before rst_n fell (%s)", read, phase));
+          if (fall_seen)
+            fail($sformatf("%s gave bit 3 set again after it had cleared (%s)", read, phase));
+          rise_seen = 1'b1;
+        end else if (!rise_seen) begin
+          if (data[3:0] != 4'h6)
+            fail($sformatf("%s gave %08h before bit 3 rose, expected the status before the reset, 6 (%s)", read, data, phase));
+          if (response.done_pclk > rise_pclk)
+            fail($sformatf("%s gave bit 3 clear after rst_n was held low for %0.1f ns (%s)", read, RESET_MIN_NS, phase));
+        end else begin
+          if (!fall_seen && response.done_pclk <= rise_pclk)
+            fail($sformatf("%s gave bit 3 clear while rst_n was still low (%s)", read, phase));
+          if (data[STATUS_QUERY])
+            fail($sformatf("%s gave %08h after bit 3 cleared, but the core leaves reset in LOAD mode (%s)", read, data, phase));
+          fall_seen = 1'b1;
+        end
+      end
+      if (!rise_seen)
+        fail($sformatf("STATUS bit 3 never read 1 across a core reset (%s)", phase));
+      else if (!fall_seen)
+        fail($sformatf("STATUS bit 3 did not clear within %0d reads (%s)", $size(ids), phase));
+      if (verbose)
+        $display("%0t: STATUS across a core reset, trial %0d, %s", $realtime, trial, phase);
+
+      poll_status(STATUS_CONFIGURED, 1'b1);
+      small_load();
+    end
+
+    poll_status(STATUS_QUERY, 1'b1);
+    push_small_region_queries(8);
+    wait_queries_done();
+  endtask
+
   task automatic run_resets();
     apb_response_t response;
     int id;
@@ -1552,6 +1637,8 @@ module floro_vsu_tb;
         wait_queries_done();
       end
     end
+
+    status_across_core_reset();
 
     // test mode with both resets released must leave the core as it was
     test_mode = 1'b1;
