@@ -105,12 +105,12 @@ The plan was reviewed before design work, independently of its writing and from 
    * - CR-6
      - Scan chains are stitched by placement across both trees, so a hop from an early ungated register to a late gated one fails hold at FF by about 21 ps, and shift hold is repaired only after routing.
      - medium
-     - No change needed. The SI hold checks of the scan flops do not depend on the scan enable, so the functional hold repair of the tree stage and the global-route stage already sees every such hop (743 of the 1,461 hold endpoints failing before repair in the tree-stage trial were SI pins). The text now says so.
-     - tree-stage hold repair report, the hold stage's shift session, ``make scan-sim`` on the final netlist
+     - No change to the stitching. The SI hold checks of the scan flops do not depend on the scan enable, so the functional hold repair of the tree stage and the global-route stage already sees every such hop (743 of the 1,461 hold endpoints failing before repair in the tree-stage trial were SI pins). In shift mode the constraints hold the scan enable at 1 on the flops' SE pins only, because a test enable held at 1 stops OpenSTA's clock at the gate and would leave every gated register unclocked. The hold stage's shift session therefore times the hops into and out of gated flops, and it fails on an unclocked register or an unconstrained endpoint.
+     - tree-stage hold repair report, the hold stage's shift session, ``make constraints-check``, ``make scan-sim`` on the final netlist
    * - CR-7
      - The mode table sets scan_en to 1 in shift mode while the hold paragraph called it free, so it was unclear whether the scan enable tree is timed in any mode.
      - low
-     - The paragraph is corrected: shift mode holds scan_en at 1. The enable is static within each mode and changes only between shift and capture, which the tester spaces by a test period, so its tree is held to slew and capacitance rather than to a clock.
+     - The paragraph is corrected: shift mode holds scan_en at 1 at the scan flops. The enable is static within each mode and changes only between shift and capture, which the tester spaces by a test period, so its tree is held to slew and capacitance. In shift mode its paths to the clock gates' test enables are also timed from the port, like the other pins.
      - sign-off electrical check on the scan enable tree
    * - CR-8
      - The skew figure left out the SRAM clock pins, which arrive at about 303 ps, so the estimated skew is 50 ps, not 41.
