@@ -4,13 +4,13 @@ Floro-VSU is the two-lane trilinear volume sampler of one core cluster of a 3D-o
 
 ![floorplan of floro_vsu](doc/images/floro_vsu_floorplan.png)
 
-The picture is the final layout of the fourth pass after its hold stage and routing repair, drawn by the flow's final stage (`flow/floorplan_picture.tcl` and `.py`, run by `make final`): the SRAMs outlined and labelled, the standard cells coloured by unit and the clock trunk and upper tree levels in red. The routed picture of the same layout is `doc/images/floro_vsu_routed.png`.
+The picture is the sixth pass's layout, finished from its detailed route without the post-route hold stage, drawn by the flow's final stage (`flow/floorplan_picture.tcl` and `.py`, run by `make final`): the SRAMs outlined and labelled, the standard cells coloured by unit and the clock trunk and upper tree levels in red. The routed picture of the same layout is `doc/images/floro_vsu_routed.png`.
 
 ## Status
 
-**Release 1.0 is signed off; the flow of this commit is not yet.** `signoff run --release` gave `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`) on the layouts of release 1.0 (commit b124655). Those layouts were built in parts across several sessions, and commit b124655 does not rebuild them (see *Release 1.0* below). The table gives release 1.0's figures, from the fourth pass and its release runs (`runs/closure_fourth.rst`, `runs/repair_release_fourth.rst`).
+**Release 1.0 is signed off; this commit is not.** `signoff run --release` gave `SIGNOFF PASS` for the base revision at 980 ps (`signoff/floro_vsu.toml`) and for the ECO revision at 940 ps (`signoff/floro_vsu_eco.toml`) on the layouts of release 1.0 (commit b124655). Those layouts were built in parts across several sessions, and commit b124655 does not rebuild them (see *Release 1.0* below). The table gives release 1.0's figures, from the fourth pass and its release runs (`runs/closure_fourth.rst`, `runs/repair_release_fourth.rst`).
 
-The flow of this commit differs from release 1.0's: two runs from an empty `build/` now write the same databases, the clock tree is the fifth, and the routing stages were changed for memory and time (see *Fifth pass* below). It has been run from an empty `build/` through detailed routing, which ended with no marker. On that routed layout the clock report passes at every corner, with 340.7 ps of insertion at SS. The stages after it (hold stage, routing repair, finish, ECO, views) and the sign-off runs have not run to the end on this flow, so nothing of it is signed off and release 1.1 is open.
+This commit differs from release 1.0 in the RTL's status crossing (see *RTL freeze*), in the shift constraints, which now clock every gated register in OpenSTA, and in the flow (fifth clock tree, repeatable rebuild, routing stages). Its layouts, the sixth pass, were built from an empty `build/` through detailed routing, but the post-route hold stage failed, so the layout was finished from the detailed route without the stage's hold buffers, and it is not signed off (see *Sixth pass*).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,27 +39,36 @@ In the table, "final layout" is release 1.0's base revision, after the routing r
 
 Release 1.0 is commit b124655, signed off by the release runs as `SIGNOFF PASS floro_vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` for the base revision and `SIGNOFF PASS floro_vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for the ECO revision. The two layouts that these runs signed off were not built from that commit alone. They were built in a `build/` folder kept across several sessions and machines: the fourth pass reused a synthesized netlist written by an earlier build (the stage stamps then covered the committed inputs but not the tools), ran from the floorplan to detailed routing at commit 6585003, and the hold stage, the routing repair and the stages after them ran at commit ad8b1f4. A later rebuild of the same flow from an empty `build/` gave a different layout: detailed placement with three endpoints failing 940 ps instead of one, a tree stage at +31.6 ps instead of +25.7 ps at 980 ps, and a detailed route of 2 hours 49 minutes instead of 78 minutes, on which the routing-repair table's one entry is stale, so the repair stage stops there by design. Commit b124655 therefore does not rebuild the layouts of release 1.0. Two causes were found: the scan-swap stage removed unused tie nets in the order of their objects' addresses, which change from run to run, so that two runs from the same floorplan wrote different databases and every later stage followed them apart, and the stage stamps did not cover the tools, so that a carried `build/` kept results of other tool builds. Open at the release: the clock insertion delay at SS (above and under *Open items*), the rebuild, and the weaknesses listed under *Open items*.
 
-### Fifth pass
+### Sixth pass
 
-The fifth pass runs the flow of this commit from an empty `build/` (`runs/rebuild_fifth.rst`, `runs/clock_tree_fifth.rst`).
+The sixth pass is `make signoff` from an empty `build/`, started at commit 01b3a98 with the fifth pass's flow, the status crossing of the current RTL and the current shift constraints (`runs/status_shift_sixth.rst`). Its later stages read the scripts of commit 10d872f, which were committed before those stages began.
 
-- Rebuild. The scan-swap stage removed unused tie nets in the order of their objects' addresses, which change from run to run, so two runs from the same floorplan wrote different databases. It now removes them by name. Two clones built side by side wrote the same databases from synthesis through the tree stage. The stage stamps also hash the tool binaries and the flow's platform and script files.
-- Fifth clock tree. The builder takes the clock gates as macro sinks with a tree of their own and delays a second tree for the ungated registers to match. Tree buffers at most every 70 um drop the buffers of the short lower levels, which takes one stage out of the latest paths, and gates of at most eight registers let the builder's balance end both trees together. The tree stage estimates 312.3 to 353.7 ps at SS before repair (fourth tree's settings on the same placement: 342.6 to 379.8 ps). The change was reviewed before routing (`doc/design_review.rst`, CR-1 to CR-9). The tree stage took 26 minutes (51 in the rebuild of commit ddfc436), with +29.6 / -10.4 ps at 980 / 940 ps and +7.1 ps of hold at FF.
-- Global route. The only overflow is on a few clock nets with the root rule's double spacing, which the router clears by dropping the rule on them. Three overflow passes instead of 50 took the global route from 25 minutes to 25 seconds, and the stage from 92 minutes (rebuild of ddfc436) to 45, with pin access on 12 threads. After repair: +11.9 / -28.1 ps, 0 overflow.
-- Detailed routing. The V1 keep-outs stand only at the clock gates (40,869 against 253,505), and routing runs on 12 threads. The router's memory is in its passes' workers, not in pin access (2.2 GB) or track assignment (4.2 GB). The route ended with no marker after 71 minutes (stage 83), with a peak of 44.9 GB, and read +12.9 / -27.1 ps at 980 / 940 ps and +1.2 ps of hold at FF after extraction.
-- Routed clock. The clock report on the detailed-route layout passes: 277.3 to 340.7 ps at SS (skew 63.4 ps), 213.8 to 266.0 ps at TT and 180.6 to 227.4 ps at FF. The tree routed 13 ps under its estimate, not the fourth tree's 23.9 ps.
+| stage | result | time |
+|---|---|---|
+| synthesis | 102,651 cells | 3 min |
+| detailed placement | +40.0 / 0.0 ps at 980 / 940 ps, no endpoint failing | 18 min from the start |
+| tree stage | +38.0 / -2.0 ps, 13 endpoints failing 940 ps, hold at FF +7.4 ps, SLVT 14.2% | 22.5 min |
+| global-route stage | +18.0 / -22.0 ps, hold at FF +9.8 ps, 0 overflow | 35 min |
+| detailed route | 0 markers, extracted +21.8 / -18.2 ps, hold at FF -2.6 ps (one endpoint), peak 44.5 GB on 12 threads | 58 min |
+| post-route hold stage | failed: 32 hold buffers (func) and 7 (shift) placed, then every route left 577 markers (FLW-0963) | 1 h 54 min |
+| routing-repair check | 1,220 markers from the router's checker on the detailed route, which the router counted clean (FLW-0988); not trusted until compared with sign-off's routing check | 5 min |
+| finish, by hand on the detailed route | 118,755 cells, SLVT 15.5%, +21.8 / -18.2 ps, hold at FF -2.6 ps (one endpoint) | 4 min |
+| clock report, base revision | pass: SS 285.5 to 333.8 ps (skew 48.4 ps), TT 217.5 to 258.5 ps (41.0), FF 182.3 to 219.0 ps (36.8), every sink clocked in both modes | 6 min |
+| ECO round 1 | 65 Vt swaps (22 registers), none moved, 940 ps from -18.2 to +5.6 ps, hold at FF -2.3 ps as before | 9 min |
+
+The stages up to detailed routing ran as one `make signoff` from an empty `build/` in 2 hours 15 minutes. After the hold stage failed, the finish, the stream, the ECO rounds and the sign-off runs were run by hand with the Makefile's commands, on the detailed-route database. The views were not written.
 
 ### Post-route hold stage
 
-`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). On the fourth pass the incremental route stopped three times with DRT-1231 on pins of scan flops whose nets the repair had not touched. The router raises DRT-1231 when a routed net's wire no longer ends on an access point of its pin, and two causes were suspected: routed cells moved by the legalizer, and the V1 keep-outs around the flops' own cuts. On the fifth pass the stage locked every earlier cell (none moved), no keep-out stood at a flop, and the route of the 111 changed nets still stopped with DRT-1231 on the SE pin of a scan flop (`g_lane[0].u_collector/entry_data[1880]`) in its first pass, 20 minutes into the routing session, so neither cause holds and the cause is still open. A DRT-1231 stop reroutes the named pins' nets, and a second one routes the whole block from its guides; that retry was running when this was written and has not been seen to end. On the fourth pass, with the full route, it added 46 hold buffers and took hold at FF from -4.0 to +5.8 ps (func) and +7.1 ps (shift).
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). A route that stops on DRT-1231 ("Pin ... does not have access point") reroutes the named pins' nets, and after a second stop every wire is destroyed and the whole block is routed from its guides. The cause of DRT-1231 is open. It has named SE and SI pins of scan flops on every pass, nets that the repair had not touched among them, with no cell moved and no keep-out at the flops. On the sixth pass the stage added 32 hold buffers in func mode and 7 in shift mode, the first route stopped on an SE pin, the second on two SI pins (neither flop had a new cell beside it), and the third routed the whole block. All three routes left exactly 577 markers or stopped on DRT-1231, and 576 of the markers are M1 and M2 spacing, almost all between one of the 79 clock nets with the root rule (double spacing) and a rail. The detailed-route stage had routed the same nets with the same rules and guides to no marker, so the cause lies in the stage's session and is not yet known (`runs/status_shift_sixth.rst`).
 
 ### Routing repair
 
-The routing-repair stage (`flow/route_repair.tcl`) runs the router's checker over the whole block, as sign-off's routing check does, because the router's own count only sums its workers' markers and checks no spot again after its last pass. Every marker must lie within 2 um of an entry of `flow/route_repair.table` that names one of its nets, or the stage fails and lists it. Each entry gives a wire end of a named net a new extension through a DEF round trip, and is checked with the checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table's one entry belonged to release 1.0's route and was removed, so the table is empty until the fifth pass's route is checked.
+The routing-repair stage (`flow/route_repair.tcl`) runs the router's checker over the whole block, as sign-off's routing check does, because the router's own count only sums its workers' markers and checks no spot again after its last pass. Every marker must lie within 2 um of an entry of `flow/route_repair.table` that names one of its nets, or the stage fails and lists it. Each entry gives a wire end of a named net a new extension through a DEF round trip, and is checked with the checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table is empty. The check's first run on a whole route, the sixth pass's detailed route, reported 1,220 markers (mostly `Lef58EolKeepOut` on M2 and M3) where the router had counted none, and stopped the stage. Until the check is compared with sign-off's routing check on the same layout, it is not trusted, and the sixth pass was finished without this stage.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit dae00a8 and is unchanged since. The routed runs called for no RTL change. Coverage (lines and branches) and mutants run in CI with the testbench. Any later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit dae00a8. Since then only the status crossing (`rtl/vsu_cdc.sv`, commit 01b3a98) has changed: STATUS bits 0 to 2 read 0 in every read in which bit 3 reads 1, and the status data keeps its value through a core reset, so that it is stable while the pclk side can see the acknowledge. The testbench's resets run fails on the previous crossing and passes on this one. Coverage (lines and branches) and mutants run in CI with the testbench. Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## ECO revision
 
@@ -69,13 +78,15 @@ On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them re
 
 ## Open items
 
-- Release 1.1. The fifth pass has run from an empty `build/` through detailed routing; its hold stage, routing repair, ECO rounds, sign-off runs and views have not run to the end, and no `make signoff` has run as one target from an empty `build/`.
-- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). The fifth tree reads 340.7 ps at SS on the fifth pass's detailed route, a margin of 9.3 ps; the row stays pending until the clock report passes on both final layouts.
-- Time budget. Measured in this pass: synthesis to detailed placement 30 minutes, tree stage 26, global-route stage 45, detailed-route stage 83, 3 hours 4 minutes in all. The hold stage, the finish, the ECO and the sign-off runs (45 minutes on release 1.0) have not been timed on this flow, so whether `make signoff` fits 5.5 hours is not yet shown. Detailed routing's peak of 44.9 GB leaves about 3 GB of the machine free.
-- Post-route hold stage. Its incremental route still stops on DRT-1231 with no cell moved and no keep-out at the flops; its retries have not been seen to end, so the stage's time and memory on this flow are not known.
-- Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for the routed layout and sign-off's clocks check.
+- Sign-off of this commit. The sixth pass's post-route hold stage failed (577 spacing markers at the root-rule clock nets in every route of the stage, and DRT-1231 stops), so its layout misses hold at FF by 2.6 ps on one endpoint and is not signed off. `make signoff` has not run to the end on this commit, and the views of the sixth pass were not written.
+- Routing repair. The stage's whole-block check reported 1,220 markers on a route that the router counted clean. Which of the two, if either, agrees with sign-off's routing check is open (see *Sixth pass*).
+- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). On the sixth pass the base revision reads 333.8 ps at SS, skew 48.4 ps (`make clock-report`, pass at every corner); the row stays until both revisions' layouts pass the clock report and are signed off.
+- Post-route hold stage. The cause of DRT-1231 on scan-flop pins and of the stage's spacing markers is open.
+- Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for a signed-off layout and sign-off's clocks check.
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
+- `make tag-check` simulates the platform's fakeram models, which OR a write into the old word. Its runs load each table once, so they are not affected, but a run that reloads a table would be.
+- The Liberty views are written from an SDC that sets a driving cell on every input, the clock ports included, which may add the driver's delay to every arc of the model. Not examined.
 - The design is about twice the plan's cell estimate. The specification's size section records the count by unit.
 
 ## Layout of the repository
@@ -100,16 +111,17 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants on the RTL, the tag check, the flow through detailed placement, the floorplan check and the early sign-off run (about 25 minutes on 15 cores) |
+| `make ci` | the test command: testbench, coverage and mutants on the RTL, the tag check, the flow through detailed placement, the floorplan and constraints checks and the early sign-off run (19 minutes on 15 cores beside other work) |
 | `make function` | testbench, coverage and mutants only |
 | `make detail_place` | synthesis through detailed placement (`build/flow/db/`) |
 | `make floorplan-check`, `make scan-sim` | floorplan and scan targets, scan shift through every chain |
-| `make four-state`, `make vt-mix`, `make utilization`, `make clock-report` | four-state reset simulation, Vt mix, utilization, clock insertion, skew and slew |
+| `make constraints-check` | check_setup in both modes on the placed scan netlist (fails on an unclocked register or unconstrained endpoint) |
+| `make four-state`, `make vt-mix`, `make utilization`, `make clock-report` | four-state reset simulation, Vt mix, utilization, and clock insertion, skew and slew of both revisions (`build/flow/reports/clock_report.txt`, `build/eco/clock_report.txt`) |
 | `make tag-check` | the corner arbiter's tag invariants (a live entry's tag modulo 8 equals its index, and a bank's two candidates are at most seven beats apart), asserted inside the RTL in the workload, backpressure and four conflicts runs |
-| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), including the post-route hold stage and the routing repair; on the fifth pass the stages through global routing took 1 hour 41 minutes on 15 cores, and the later stages have not been timed on this flow |
+| `make final` | the flow to the routed, filled GDS and its pictures (`build/flow/final/`), including the post-route hold stage and the routing repair; on the sixth pass the stages through detailed routing took 2 hours 15 minutes on 15 cores, and the hold stage failed after 1 hour 54 minutes |
 | `make eco-size`, `make eco` | the ECO rounds on the final base database up to round 2's sizing, and then round 2's routing (`build/eco/round1/`, `round2/`, `final/`) |
 | `make eco-round1-equiv`, `make eco-disturbance`, `make eco-views` | round 1's equivalence check, the disturbance check and the revision's hand-off views |
-| `make signoff` | the flow to GDS and the ECO rounds, the whole `signoff` runs of both revisions side by side with `--record`, the project's own checks and the hand-off views of both (run in parts so far, not as one target) |
+| `make signoff` | the flow to GDS and the ECO rounds, the whole `signoff` runs of both revisions side by side with `--record`, the project's own checks (the clock report on both revisions) and the hand-off views of both (not yet run to the end as one target) |
 | `python3 model/vsu_cycle.py` | the cycle model's throughput figures |
 
 Each flow stage is skipped when the content of its inputs is unchanged (hash stamps in `build/flow/stamps/`). The thread count is fixed in the Makefile so that runs repeat.
