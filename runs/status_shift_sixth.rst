@@ -77,3 +77,40 @@ The routing-repair stage's whole-block check (``drt::check_drc``) was run on the
     38 Lef58EolKeepOut M4      34 Lef58SpacingEndOfLine M2 ...
 
 This is the check's first run on a whole route. Sign-off's routing check reads the same layout (below), and until the two are compared the stage's check is not trusted, so the finish was run on the detailed-route database by hand with the Makefile's command. The stage took 5 minutes and 45 GB.
+
+Finish, clock report and ECO round 1
+------------------------------------
+
+The finish ran on the detailed-route database (4 minutes): 118,755 cells, SLVT 15.5%, +21.8 / -18.2 ps at 980 / 940 ps, hold at FF -2.6 ps at 980 ps on one endpoint, the address of ``g_bank[0].u_bank/u_voxel_ram/u_ram`` from ``ram_addr[3]``. ``make vt-mix`` (15.5%), ``make utilization`` (55.0% of the core, 45.9% of the standard-cell area) and ``make scan-sim`` (2,071 bits through all 16 chains) pass on it.
+
+The clock report on the base revision's layout passes at every corner. In shift mode every one of the 15,346 clk sinks now has a clock arrival in OpenSTA without any case being lifted:
+
+======= =========================== ========
+corner  clk insertion               skew
+======= =========================== ========
+SS      285.5 to 333.8 ps           48.4 ps
+TT      217.5 to 258.5 ps           41.0 ps
+FF      182.3 to 219.0 ps           36.8 ps
+======= =========================== ========
+
+ECO round 1 swapped 65 cells to SLVT (22 of them registers) and moved none, which took 940 ps from -18.2 ps (9 endpoints) to +5.6 ps in the flow's extraction. Hold at FF stays at -2.3 ps at 940 ps on the same SRAM address, in both modes, and both modes' constraints read cleanly (check_setup). The round's report is ``build/eco/round1/round1.rpt``.
+
+Sign-off
+--------
+
+``signoff run signoff/floro_vsu.toml -j 6 --record`` on the base revision's layout (40 minutes, beside the ECO revision's run) ended::
+
+   SIGNOFF FAIL floro_vsu (not signed off): 26 passed; failed: crossings; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- crossings: the status crossing's entry named ``u_cdc.core_status`` as its destination. Since the mask, that is a gate's output and no longer the register's name, so the crossing ``u_cdc.ack_data`` to ``u_cdc.status_data`` was unlisted. The entry now names ``u_cdc.status_data``, and ``--only crossings`` then passed on both revisions (8 of 8).
+- slack (open, listed in ``signoff/pending``): hold at FF -2.5 ps on one endpoint, ``query_data[50]`` to ``u_query_in/query[52]``, in func mode (1 of 33,735 endpoints) and in shift mode (1 of 35,886 endpoints, every gated register now timed). Setup passes at 980 ps.
+- routing passed (6 of 6): ``note: nets with a non-default rule were held to the LEF's spacing, not to that rule's``. Sign-off's routing check runs the same checker in four strips, on a grid of 17 um tiles and again on 21.3 um tiles. The strips reported 198 and 54 markers of the same kinds as the routing-repair stage's whole-block check (``Lef58EolKeepOut``, end-of-line, metal and corner spacing, minimum width), and its list of markers that stand (``violations.txt``) is empty, so the checker's markers there depend on its tile grid. So the repair stage's single whole-block check over-reports on this layout, and the 577 markers that stopped the hold stage are of the root rule's double spacing, which sign-off does not apply.
+- clocks (16 of 16), including the port registers' window, electrical, drc, lvs, grid, ir, power, equiv, gatesim, bench, coverage and mutants passed.
+
+``signoff run signoff/floro_vsu_eco.toml -j 6 --record`` on the ECO revision's layout (37 minutes) ended::
+
+   SIGNOFF FAIL floro_vsu_eco (not signed off): 27 passed; failed: crossings; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+with the same crossing entry failing, the same hold miss open, setup +5.6 ps at 940 ps, power 151.0 mW (146.1 mW for the base revision at 980 ps), and the frozen table, the period goal, routing, clocks and IR passing. Both runs' figures are in ``runs/signoff.csv``. The clock report on the ECO revision's layout (``build/eco/clock_report.txt``) gives the base revision's figures to 0.1 ps at every corner and passes. ``make eco-disturbance``: 65 cells changed (0.05%), none moved, pass. The views of both revisions were written with the Makefile's commands; each mode's constraints read cleanly in check_setup there, and the shift SDC view holds the 15,337 scan flops' SE pins and test_mode at 1.
+
+Not run in this pass: the routing-repair stage to its end (stopped by its check), the hold stage's buffers in the final layout, ``make eco-round1-equiv`` (the ECO sign-off run's equivalence check passed), and a whole sign-off run after the crossing entry was corrected.

@@ -66,7 +66,7 @@ reason = "each domain's synchronized reset reaches the other domain only through
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.ack_data"]
-to = ["u_cdc.core_status"]
+to = ["u_cdc.status_data"]
 reason = "the status data has no reset and changes only in the cycle after a capture, while the acknowledge is low, so it is stable whenever the synchronized acknowledge can be high, core reset included, and it is captured on the synchronized acknowledge"
 
 [[crossing]]

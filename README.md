@@ -51,20 +51,26 @@ The sixth pass is `make signoff` from an empty `build/`, started at commit 01b3a
 | global-route stage | +18.0 / -22.0 ps, hold at FF +9.8 ps, 0 overflow | 35 min |
 | detailed route | 0 markers, extracted +21.8 / -18.2 ps, hold at FF -2.6 ps (one endpoint), peak 44.5 GB on 12 threads | 58 min |
 | post-route hold stage | failed: 32 hold buffers (func) and 7 (shift) placed, then every route left 577 markers (FLW-0963) | 1 h 54 min |
-| routing-repair check | 1,220 markers from the router's checker on the detailed route, which the router counted clean (FLW-0988); not trusted until compared with sign-off's routing check | 5 min |
+| routing-repair check | 1,220 markers from the router's checker over the whole detailed route, which the router counted clean, stopped the stage (FLW-0988); sign-off's routing check passes the same layout | 5 min |
 | finish, by hand on the detailed route | 118,755 cells, SLVT 15.5%, +21.8 / -18.2 ps, hold at FF -2.6 ps (one endpoint) | 4 min |
 | clock report, base revision | pass: SS 285.5 to 333.8 ps (skew 48.4 ps), TT 217.5 to 258.5 ps (41.0), FF 182.3 to 219.0 ps (36.8), every sink clocked in both modes | 6 min |
-| ECO round 1 | 65 Vt swaps (22 registers), none moved, 940 ps from -18.2 to +5.6 ps, hold at FF -2.3 ps as before | 9 min |
+| ECO round 1 | 65 Vt swaps (22 registers), none moved, 940 ps from -18.2 to +5.6 ps, hold at FF -2.3 ps as before; round 2 changed nothing; disturbance 65 cells changed (0.05%), none moved (pass) | 11 min |
+| clock report, ECO revision | pass, the base revision's figures to 0.1 ps at every corner | 6 min |
+| sign-off, base revision | `SIGNOFF FAIL floro_vsu (not signed off): 26 passed; failed: crossings; open: slack`; setup +21.8 ps at 980 ps, power 146.1 mW; crossings passed (8 of 8) in a run of its own once the status entry named the register (see below) | 40 min |
+| sign-off, ECO revision | `SIGNOFF FAIL floro_vsu_eco (not signed off): 27 passed; failed: crossings; open: slack`; setup +5.6 ps at 940 ps, frozen table and period goal pass; crossings passed in a run of its own as for the base | 37 min |
+| views | both revisions written, each mode's constraints clean in check_setup; the shift SDC holds 15,337 SE pins at 1 | 6 and 6 min |
 
-The stages up to detailed routing ran as one `make signoff` from an empty `build/` in 2 hours 15 minutes. After the hold stage failed, the finish, the stream, the ECO rounds and the sign-off runs were run by hand with the Makefile's commands, on the detailed-route database. The views were not written.
+The stages up to detailed routing ran as one `make signoff` from an empty `build/` in 2 hours 15 minutes. After the hold stage failed, the finish, the stream, the ECO rounds, both sign-off runs (side by side, `--record`), the project's checks and the views were run by hand with the Makefile's commands, on the detailed-route database, so the layout has no routing-repair stage either.
+
+The whole sign-off runs failed the crossings check because the status crossing's entry (`signoff/floro_vsu_common.toml`) still named `u_cdc.core_status`, which the mask made a gate's output. It now names the register `u_cdc.status_data`. Their one open item is hold at FF, -2.5 ps on one endpoint (`query_data[50]` to `u_query_in/query[52]`) in func and shift mode, which the post-route hold stage exists to repair (`signoff/pending`). Setup, clocks (port registers included), routing, DRC, LVS, IR, power, equivalence, gate simulation, coverage and mutants passed. With every gated register clocked, sign-off's shift mode times 35,886 hold endpoints against 33,735 in func mode.
 
 ### Post-route hold stage
 
-`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). A route that stops on DRT-1231 ("Pin ... does not have access point") reroutes the named pins' nets, and after a second stop every wire is destroyed and the whole block is routed from its guides. The cause of DRT-1231 is open. It has named SE and SI pins of scan flops on every pass, nets that the repair had not touched among them, with no cell moved and no keep-out at the flops. On the sixth pass the stage added 32 hold buffers in func mode and 7 in shift mode, the first route stopped on an SE pin, the second on two SI pins (neither flop had a new cell beside it), and the third routed the whole block. All three routes left exactly 577 markers or stopped on DRT-1231, and 576 of the markers are M1 and M2 spacing, almost all between one of the 79 clock nets with the root rule (double spacing) and a rail. The detailed-route stage had routed the same nets with the same rules and guides to no marker, so the cause lies in the stage's session and is not yet known (`runs/status_shift_sixth.rst`).
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). A route that stops on DRT-1231 ("Pin ... does not have access point") reroutes the named pins' nets, and after a second stop every wire is destroyed and the whole block is routed from its guides. The cause of DRT-1231 is open. It has named SE and SI pins of scan flops on every pass, nets that the repair had not touched among them, with no cell moved and no keep-out at the flops. On the sixth pass the stage added 32 hold buffers in func mode and 7 in shift mode, the first route stopped on an SE pin, the second on two SI pins (neither flop had a new cell beside it), and the third routed the whole block. All three routes left exactly 577 markers or stopped on DRT-1231, and 576 of the markers are M1 and M2 spacing, almost all between one of the 79 clock nets with the root rule (double spacing) and a rail. The detailed-route stage had routed the same nets with the same rules and guides to no marker, so the cause lies in the stage's session and is not yet known. Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so these markers would not fail its routing check, while the stage fails on every router marker (`runs/status_shift_sixth.rst`).
 
 ### Routing repair
 
-The routing-repair stage (`flow/route_repair.tcl`) runs the router's checker over the whole block, as sign-off's routing check does, because the router's own count only sums its workers' markers and checks no spot again after its last pass. Every marker must lie within 2 um of an entry of `flow/route_repair.table` that names one of its nets, or the stage fails and lists it. Each entry gives a wire end of a named net a new extension through a DEF round trip, and is checked with the checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table is empty. The check's first run on a whole route, the sixth pass's detailed route, reported 1,220 markers (mostly `Lef58EolKeepOut` on M2 and M3) where the router had counted none, and stopped the stage. Until the check is compared with sign-off's routing check on the same layout, it is not trusted, and the sixth pass was finished without this stage.
+The routing-repair stage (`flow/route_repair.tcl`) runs the router's checker over the whole block, as sign-off's routing check does, because the router's own count only sums its workers' markers and checks no spot again after its last pass. Every marker must lie within 2 um of an entry of `flow/route_repair.table` that names one of its nets, or the stage fails and lists it. Each entry gives a wire end of a named net a new extension through a DEF round trip, and is checked with the checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table is empty. The check's first run on a whole route, the sixth pass's detailed route, reported 1,220 markers (mostly `Lef58EolKeepOut` on M2 and M3) where the router had counted none, and stopped the stage. Sign-off's routing check, which runs the same checker in strips on two tile grids, passed that layout: its strips reported markers of the same kinds, and none stood on both grids. The stage's single check over the whole block therefore stops a clean layout, and the sixth pass was finished without this stage.
 
 ## RTL freeze
 
@@ -74,12 +80,13 @@ The RTL was frozen at commit dae00a8. Since then only the status crossing (`rtl/
 
 The ECO revision starts from the routed base database (`make eco`, `eco/`). Round 1 (`eco/round.tcl`) swaps LVT cells for their SLVT twins on every path that misses 940 ps by less than a 5 ps margin, walking each path from the endpoint back to the launching register, both registers included, and returns a swapped cell to LVT if its path then misses hold. A twin shares its cell's layout apart from the implant, so no cell moves, no wire changes, and a register keeps its place, its clock and scan pins and its name. Round 2 (`eco/size.tcl`, `eco/route.tcl`) tries every other size of each cell on the paths still failing, keeps a size only if the worst slack (then the total) improves on the extracted wires with hold no worse, legalizes with registers and frozen cells locked, and routes the block again. When round 1 leaves no endpoint failing, round 2 changes nothing and round 1's layout is the revision's. Each round reports setup, hold at FF in both modes and the cells changed and moved (`build/eco/round1/round1.rpt`, `build/eco/round2/round2.rpt`). Sign-off runs the revision with `signoff/floro_vsu_eco.toml`, which holds the same limits, the 940 ps clock, a goal of a period of at most 0.94 ns (seen to fail on the base database: `fail period_ns: 0.98 (at most 0.94)`) and a frozen table against the base database. `make eco-round1-equiv` proves round 1's netlist equal to the synthesized one with the command's own check, `make eco-disturbance` compares the two databases cell by cell against the 3% and 1% caps, and `make eco-views` writes the revision's hand-off views.
 
-On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them registers, and took 940 ps from -22.2 ps (17 endpoints) to +4.2 ps in the flow's extracted timing, with hold at FF +2.7 ps in both modes, so round 2 changed nothing. Round 2's sizing was tried on the fourth pass's earlier database, before round 1 took registers: on the extracted wires it took -19.7 to -14.5 ps in two passes, before legalization, and it was neither routed nor signed off. No round has added buffers, since none was needed once the registers took their twins.
+On the sixth pass's hand-finished layout, round 1 swapped 65 cells (22 registers) and took 940 ps from -18.2 ps (9 endpoints) to +5.6 ps, so round 2 had nothing to do. On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them registers, and took 940 ps from -22.2 ps (17 endpoints) to +4.2 ps in the flow's extracted timing, with hold at FF +2.7 ps in both modes, so round 2 changed nothing. Round 2's sizing was tried on the fourth pass's earlier database, before round 1 took registers: on the extracted wires it took -19.7 to -14.5 ps in two passes, before legalization, and it was neither routed nor signed off. No round has added buffers, since none was needed once the registers took their twins.
 
 ## Open items
 
 - Sign-off of this commit. The sixth pass's post-route hold stage failed (577 spacing markers at the root-rule clock nets in every route of the stage, and DRT-1231 stops), so its layout misses hold at FF by 2.6 ps on one endpoint and is not signed off. `make signoff` has not run to the end on this commit, and the views of the sixth pass were not written.
-- Routing repair. The stage's whole-block check reported 1,220 markers on a route that the router counted clean. Which of the two, if either, agrees with sign-off's routing check is open (see *Sixth pass*).
+- Routing repair. The stage's whole-block check reported 1,220 markers on a route that the router counted clean and that sign-off's routing check passes, so the stage stops a clean layout. The check is to be brought in line with sign-off's (see *Routing repair*).
+- Post-route hold stage's marker count. The stage fails on every router marker, the root rule's double spacing included, which sign-off does not apply.
 - Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). On the sixth pass the base revision reads 333.8 ps at SS, skew 48.4 ps (`make clock-report`, pass at every corner); the row stays until both revisions' layouts pass the clock report and are signed off.
 - Post-route hold stage. The cause of DRT-1231 on scan-flop pins and of the stage's spacing markers is open.
 - Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for a signed-off layout and sign-off's clocks check.
