@@ -84,12 +84,12 @@ On the sixth pass's hand-finished layout, round 1 swapped 65 cells (22 registers
 
 ## Open items
 
-- Sign-off of this commit. The sixth pass's post-route hold stage failed (577 spacing markers at the root-rule clock nets in every route of the stage, and DRT-1231 stops), so its layout misses hold at FF by 2.6 ps on one endpoint and is not signed off. `make signoff` has not run to the end on this commit, and the views of the sixth pass were not written.
+- Sign-off of this commit. The sixth pass's post-route hold stage failed (577 spacing markers at the root-rule clock nets in every route of the stage, and DRT-1231 stops), so its layout misses hold at FF by 2.5 ps on one endpoint in sign-off and is not signed off. No whole sign-off run has been made since the crossing entry was corrected. `make signoff` has not run to the end on this commit, and the views of the sixth pass were not written.
 - Routing repair. The stage's whole-block check reported 1,220 markers on a route that the router counted clean and that sign-off's routing check passes, so the stage stops a clean layout. The check is to be brought in line with sign-off's (see *Routing repair*).
 - Post-route hold stage's marker count. The stage fails on every router marker, the root rule's double spacing included, which sign-off does not apply.
-- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). On the sixth pass the base revision reads 333.8 ps at SS, skew 48.4 ps (`make clock-report`, pass at every corner); the row stays until both revisions' layouts pass the clock report and are signed off.
+- Clock insertion delay. Release 1.0 reads 355.4 ps at SS against 350 ps (`signoff/pending`). On the sixth pass both revisions read 333.8 ps at SS, skew 48.4 ps (`make clock-report`, pass at every corner); the row stays until both revisions' layouts pass the clock report and are signed off.
 - Post-route hold stage. The cause of DRT-1231 on scan-flop pins and of the stage's spacing markers is open.
-- Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for a signed-off layout and sign-off's clocks check.
+- Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) wait for a signed-off layout. Sign-off's clocks check, which holds the port registers to their window, passed on both layouts of the sixth pass.
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - `make tag-check` simulates the platform's fakeram models, which OR a write into the old word. Its runs load each table once, so they are not affected, but a run that reloads a table would be.
