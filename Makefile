@@ -96,7 +96,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # and the changes of both are routed once.
 route_hold: detail_route
 	@$(STAGE) route_hold $(DB)/5_4_hold.odb $(DB)/5_3_route.odb $(DB)/5_3_route.spef \
-	  flow/route_hold.tcl flow/route_hold_mode.tcl flow/incremental_route.tcl flow/v1_keepouts.tcl $(COMMON) \
+	  flow/route_hold.tcl flow/route_hold_mode.tcl flow/route_again.tcl flow/v1_keepouts.tcl $(COMMON) \
 	  -- env IN_ODB=$(DB)/5_3_route.odb OUT_ODB=$(DB)/5_4_hold.odb REPORT_DIR=$(REPORTS) \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_hold.tcl
 
@@ -209,7 +209,7 @@ eco-size: final
 
 eco: eco-size
 	@$(STAGE) eco_round2_route $(ECO)/floro_vsu.odb $(ECO_R2)/sized.odb eco/route.tcl eco/report.tcl \
-	  flow/incremental_route.tcl flow/v1_keepouts.tcl $(COMMON) \
+	  flow/route_again.tcl flow/v1_keepouts.tcl $(COMMON) \
 	  -- sh -c 'if [ -f $(ECO_R2)/unchanged ]; then \
 	      for f in odb def v spef gds; do cp $(ECO_R1)/floro_vsu.$$f $(ECO)/floro_vsu.$$f || exit 1; done; \
 	    else \

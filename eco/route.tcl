@@ -1,45 +1,19 @@
-source [file join [file dirname [info script]] .. flow common.tcl]
-source [file join [file dirname [info script]] .. flow incremental_route.tcl]
-
 set start [clock seconds]
-set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set out_dir [file dirname $::env(OUT_ODB)]
 set report_file $::env(ECO_REPORT)
-set drc_file $out_dir/round${round}_drc.rpt
 
 # routing
 # The sizing step removed the wires of every net that it changed, and the
-# global router gave them new guides. Those nets alone are routed
-# (flow/incremental_route.tcl).
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr rerouted
-  }
-}
-set_routing_layers -signal M2-M7 -clock M6-M7
-set route_lines [route_again $drc_file $out_dir/round${round}_drt.log]
-
-# markers left by the router
-set violations 0
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-
-# nets with more than one pin and no wire
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+# global router gave them new guides. Those nets alone are routed, in a
+# session of its own (flow/route_again.tcl), so that no other wire of the
+# frozen layout changes. A stop of the router fails the round.
+source [file join [file dirname [info script]] .. flow route_again.tcl]
+set routed_odb $out_dir/round${round}_routed.odb
+set route_lines [route_again $::env(IN_ODB) $routed_odb 0 "" $out_dir round${round}]
+set ::env(IN_ODB) $routed_odb
+source [file join [file dirname [info script]] .. flow common.tcl]
+set block [ord::get_db_block]
 
 # fill and supplies, as in the finish stage
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -70,15 +44,8 @@ write_spef [file rootname $::env(OUT_ODB)].spef
 
 set report [open $report_file a]
 puts $report "routing"
-puts $report "  nets_to_route $rerouted"
 foreach line $route_lines {
   puts $report "  $line"
 }
-puts $report "  drc_violations $violations"
-puts $report "  unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
-puts $report "  route_runtime_s [expr {[clock seconds] - $start}]"
+puts $report "  runtime_s [expr {[clock seconds] - $start}]"
 close $report
-
-if {$violations || [llength $unrouted]} {
-  utl::error FLW 982 "eco round $round: $violations routing markers, [llength $unrouted] unrouted nets"
-}

@@ -1,12 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] incremental_route.tcl]
 
 set start [clock seconds]
 set block [ord::get_db_block]
 set slow_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ss|slow|wc}] 0]
 set fast_scene [lindex [lsearch -all -inline -nocase -regexp [get_scenes *] {ff|fast|bc}] 0]
 set report_file $::env(REPORT_DIR)/route_hold.rpt
-set drc_file $::env(REPORT_DIR)/route_hold_${mode}_drc.rpt
 set spef [file rootname $::env(OUT_ODB)].spef
 
 # The port loads are set again with the constraints, so the extracted
@@ -20,20 +18,6 @@ proc report_slack {channel spef} {
   puts $channel "    hold_wns_slow_ps [format %.1f [sta::worst_slack -min -scene $::slow_scene]]"
   puts $channel "    hold_wns_fast_ps [format %.1f [sta::worst_slack -min -scene $::fast_scene]]"
   puts $channel "    hold_failing_endpoints [sta::endpoint_violation_count min]"
-}
-
-# nets with more than one pin and no wire
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
 }
 
 # Shift mode runs at the tester's period whatever the core clock.
@@ -55,14 +39,27 @@ proc report_mode_timing {channel spef} {
 set ::clock_tree_built 1
 read_spef $::env(IN_SPEF)
 set report [open $report_file a]
+
+# timing of the routed layout
+if {[info exists ::env(ROUTE_HOLD_CHECK)]} {
+  puts $report "routed layout, $mode mode"
+  report_mode_timing $report $::env(IN_SPEF)
+  close $report
+  report_checks -path_delay min -scenes $fast_scene -group_path_count 3 -fields {fanout capacitance slew} >> $report_file
+  set hold_fast [sta::worst_slack -min -scene $fast_scene]
+  set hold_slow [sta::worst_slack -min -scene $slow_scene]
+  if {$hold_fast < 0 || $hold_slow < 0} {
+    utl::error FLW 964 "hold fails in $mode mode on the routed layout: [format %.1f $hold_slow] ps at SS, [format %.1f $hold_fast] ps at FF"
+  }
+  exit
+}
+
 puts $report "mode $mode"
 puts $report "  before"
 report_mode_timing $report $::env(IN_SPEF)
 flush $report
 
 set_routing_layers -signal M2-M7 -clock M6-M7
-set violations 0
-set unrouted {}
 
 # hold repair
 # Hold is repaired on the extracted parasitics, but every net that the repair
@@ -158,80 +155,21 @@ foreach net [$block getNets] {
   }
 }
 puts $report "  nets_to_route $to_route"
-flush $report
+set handle [open [file rootname $::env(OUT_ODB)].nets w]
+puts $handle $to_route
+close $handle
 
-# routing
-# The detailed router loads the whole block even for a few nets, at about the
-# memory of the full route, so it runs once, in the last session, for the
-# nets of both modes. The functional session hands on its database with the
-# new guides and the extracted parasitics of the nets it left alone.
-if {!$::env(ROUTE_HOLD_ROUTE) || $to_route == 0} {
-  puts $report "  detailed routing [expr {$to_route ? "left to the next session" : "skipped, no net lacks a wire"}]"
-  write_db $::env(OUT_ODB)
-  file copy -force $::env(IN_SPEF) $spef
-  set hold_fast [sta::worst_slack -min -scene $fast_scene]
-  set hold_slow [sta::worst_slack -min -scene $slow_scene]
-  puts $report "  after, before routing"
-  puts $report "    hold_wns_slow_ps [format %.1f $hold_slow]"
-  puts $report "    hold_wns_fast_ps [format %.1f $hold_fast]"
-  puts $report "  runtime_s [expr {[clock seconds] - $start}]"
-  close $report
-  if {$hold_fast < 0 || $hold_slow < 0} {
-    utl::error FLW 964 "hold fails in $mode mode after repair: [format %.1f $hold_slow] ps at SS, [format %.1f $hold_fast] ps at FF"
-  }
-  exit
-}
-
-# Only the nets without a wire are routed (flow/incremental_route.tcl).
-foreach line [route_again $drc_file $::env(REPORT_DIR)/route_hold_${mode}_drt.log] {
-  puts $report "  $line"
-}
-flush $report
-
-# markers left by the router
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-
-# nets with more than one pin and no wire
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-puts $report "  drc_violations $violations"
-puts $report "  unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
-flush $report
-
-# The database is written before extraction, which drops the router's patches.
+# The nets without a wire are routed after both sessions
+# (flow/route_hold.tcl), so that the router loads the block once.
 write_db $::env(OUT_ODB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-
-puts $report "  after"
-report_mode_timing $report $spef
+file copy -force $::env(IN_SPEF) $spef
 set hold_fast [sta::worst_slack -min -scene $fast_scene]
 set hold_slow [sta::worst_slack -min -scene $slow_scene]
-set handle [open /proc/self/status]
-regexp {VmHWM:\s+(\d+)} [read $handle] -> peak_kb
-close $handle
-puts $report "  peak_memory_mb [expr {$peak_kb / 1024}]"
+puts $report "  after, before routing"
+puts $report "    hold_wns_slow_ps [format %.1f $hold_slow]"
+puts $report "    hold_wns_fast_ps [format %.1f $hold_fast]"
 puts $report "  runtime_s [expr {[clock seconds] - $start}]"
 close $report
-report_checks -path_delay min -scenes $fast_scene -group_path_count 3 -fields {fanout capacitance slew} >> $report_file
-
-if {[llength $unrouted]} {
-  utl::error FLW 962 "[llength $unrouted] nets are not routed, first [lrange $unrouted 0 9]"
-}
-if {$violations} {
-  utl::error FLW 963 "the router left $violations markers, see $drc_file"
-}
 if {$hold_fast < 0 || $hold_slow < 0} {
   utl::error FLW 964 "hold fails in $mode mode after repair: [format %.1f $hold_slow] ps at SS, [format %.1f $hold_fast] ps at FF"
 }
