@@ -333,7 +333,7 @@ The 435 ps of the load inputs leaves no room for decoding, so the load beat regi
 
 The RTL is pipelined for 940 ps, and the base flow repairs setup against 940 ps while the base revision signs off at 980 ps. The 40 ps margin exists because the ECO cannot close such a gap within its change caps. At SS an SLVT swap gains 15 to 20% a cell, so 40 ps on a 900 ps stage needs a quarter to a third of each critical cone, about 5,600 cells across the 56 lerps against about 1,500 changed and 500 moved. The ECO then covers only the difference between the flow's timing and sign-off's. Every base stage reports the endpoints that fail at 940 ps.
 
-Hold is repaired with a 10 ps margin in the tree stage and after global routing, at FF, in the functional mode. The scan flops' SI hold checks do not depend on the scan enable, so the scan paths from each flop's output to the next flop's SI are repaired there too. After detailed routing a stage of its own repairs hold again on the extracted parasitics, first in the functional mode and then in shift mode, where the scan paths are timed at the shift clock. The shift constraints hold the scan enable at 1 on the scan flops' SE pins and time its paths to the clock gates' test enables from the port, because OpenSTA passes no clock edge through a gate whose test enable is held at 1. Every register is then clocked in shift mode, and each session of the stage fails if check_setup finds an unclocked register or an unconstrained endpoint. Its margin is 7 ps, the largest drop of FF hold slack seen from global routing to extraction in the runs (6.7 ps), because the nets it changes are estimated from their global routes. Its hold buffers may not take setup slack below 40 ps at 980 ps, which keeps them off the paths that the ECO revision needs. The changes of both modes are routed incrementally in one pass and extracted again.
+Hold is repaired with a 10 ps margin in the tree stage and after global routing, at FF, in the functional mode. The scan flops' SI hold checks do not depend on the scan enable, so the scan paths from each flop's output to the next flop's SI are repaired there too. After detailed routing a stage of its own repairs hold again on the extracted parasitics, first in the functional mode and then in shift mode, where the scan paths are timed at the shift clock. The shift constraints hold the scan enable at 1 on the scan flops' SE pins and time its paths to the clock gates' test enables from the port, because OpenSTA passes no clock edge through a gate whose test enable is held at 1. Every register is then clocked in shift mode, and each session of the stage fails if check_setup finds an unclocked register or an unconstrained endpoint. Its margin is 7 ps, the largest drop of FF hold slack seen from global routing to extraction in the runs (6.7 ps), because the nets it changes are estimated from their global routes. Its hold buffers may not take setup slack below 40 ps at 980 ps, which keeps them off the paths that the ECO revision needs. The block is then routed again from its global routes, the new nets of both modes with the rest, and extracted again, and hold is checked once more in both modes on the routed layout.
 
 Size
 ----

@@ -66,11 +66,13 @@ The whole sign-off runs failed the crossings check because the status crossing's
 
 ### Post-route hold stage
 
-`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), places the new cells with every earlier cell locked and gives them their rows' orientation, and routes only the nets that lost their wires (`flow/incremental_route.tcl`). A route that stops on DRT-1231 ("Pin ... does not have access point") reroutes the named pins' nets, and after a second stop every wire is destroyed and the whole block is routed from its guides. The cause of DRT-1231 is open. It has named SE and SI pins of scan flops on every pass, nets that the repair had not touched among them, with no cell moved and no keep-out at the flops. On the sixth pass the stage added 32 hold buffers in func mode and 7 in shift mode, the first route stopped on an SE pin, the second on two SI pins (neither flop had a new cell beside it), and the third routed the whole block. All three routes left exactly 577 markers or stopped on DRT-1231, and 576 of the markers are M1 and M2 spacing, almost all between one of the 79 clock nets with the root rule (double spacing) and a rail. The detailed-route stage had routed the same nets with the same rules and guides to no marker, so the cause lies in the stage's session and is not yet known. Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so these markers would not fail its routing check, while the stage fails on every router marker (`runs/status_shift_sixth.rst`).
+`make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), and places the new cells with every earlier cell locked, in their rows' orientation. The whole block is then routed again from its global routes in a session of its own (`flow/route_again.tcl`) and extracted, and hold is checked again in both modes on the routed layout. The stage fails on any router marker, an unrouted net or a hold miss.
+
+The route runs in a new session because the router keeps the design that it loaded for a session's first route and reloads only deleted cells for the next. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The cause of DRT-1231 is still open. A whole route takes about an hour and up to 47 GB on 12 threads.
 
 ### Routing repair
 
-The routing-repair stage (`flow/route_repair.tcl`) runs the router's checker over the whole block, as sign-off's routing check does, because the router's own count only sums its workers' markers and checks no spot again after its last pass. Every marker must lie within 2 um of an entry of `flow/route_repair.table` that names one of its nets, or the stage fails and lists it. Each entry gives a wire end of a named net a new extension through a DEF round trip, and is checked with the checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table is empty. The check's first run on a whole route, the sixth pass's detailed route, reported 1,220 markers (mostly `Lef58EolKeepOut` on M2 and M3) where the router had counted none, and stopped the stage. Sign-off's routing check, which runs the same checker in strips on two tile grids, passed that layout: its strips reported markers of the same kinds, and none stood on both grids. The stage's single check over the whole block therefore stops a clean layout, and the sixth pass was finished without this stage.
+The routing-repair stage (`flow/route_repair.tcl`) applies the entries of `flow/route_repair.table`. Each entry gives a wire end of a named net a new extension through a DEF round trip, for a marker that sign-off's routing check found and the router's own count missed, and is checked with the router's checker before (a marker must name the net, else the entry is stale) and after, in a session of its own. The marker of release 1.0 was an M3 corner-spacing case (`LEF58_CORNERSPACING CONVEXCORNER ... SPACING 0.02`) between the via boxes of two nets on neighbouring tracks; the router patches such cases only inside the worker that holds the via, and no router setting was found that prevents it. The table is empty, and the stage then passes the database on unchanged. Markers are taken from sign-off's routing check alone. The router's checker, run once over the whole detailed route of the sixth pass, reported 1,220 markers (mostly `Lef58EolKeepOut` on M2 and M3) on a layout that sign-off's routing check passed, whose strips reported markers of the same kinds on two tile grids and found none that stood on both.
 
 ## RTL freeze
 
@@ -78,7 +80,7 @@ The RTL was frozen at commit dae00a8. Since then only the status crossing (`rtl/
 
 ## ECO revision
 
-The ECO revision starts from the routed base database (`make eco`, `eco/`). Round 1 (`eco/round.tcl`) swaps LVT cells for their SLVT twins on every path that misses 940 ps by less than a 5 ps margin, walking each path from the endpoint back to the launching register, both registers included, and returns a swapped cell to LVT if its path then misses hold. A twin shares its cell's layout apart from the implant, so no cell moves, no wire changes, and a register keeps its place, its clock and scan pins and its name. Round 2 (`eco/size.tcl`, `eco/route.tcl`) tries every other size of each cell on the paths still failing, keeps a size only if the worst slack (then the total) improves on the extracted wires with hold no worse, legalizes with registers and frozen cells locked, and routes the block again. When round 1 leaves no endpoint failing, round 2 changes nothing and round 1's layout is the revision's. Each round reports setup, hold at FF in both modes and the cells changed and moved (`build/eco/round1/round1.rpt`, `build/eco/round2/round2.rpt`). Sign-off runs the revision with `signoff/floro_vsu_eco.toml`, which holds the same limits, the 940 ps clock, a goal of a period of at most 0.94 ns (seen to fail on the base database: `fail period_ns: 0.98 (at most 0.94)`) and a frozen table against the base database. `make eco-round1-equiv` proves round 1's netlist equal to the synthesized one with the command's own check, `make eco-disturbance` compares the two databases cell by cell against the 3% and 1% caps, and `make eco-views` writes the revision's hand-off views.
+The ECO revision starts from the routed base database (`make eco`, `eco/`). Round 1 (`eco/round.tcl`) swaps LVT cells for their SLVT twins on every path that misses 940 ps by less than a 5 ps margin, walking each path from the endpoint back to the launching register, both registers included, and returns a swapped cell to LVT if its path then misses hold. A twin shares its cell's layout apart from the implant, so no cell moves, no wire changes, and a register keeps its place, its clock and scan pins and its name. Round 2 (`eco/size.tcl`, `eco/route.tcl`) tries every other size of each cell on the paths still failing, keeps a size only if the worst slack (then the total) improves on the extracted wires with hold no worse, legalizes with registers and frozen cells locked, and routes the nets that it changed in a session of its own (`flow/route_again.tcl`), failing on a stop of the router. When round 1 leaves no endpoint failing, round 2 changes nothing and round 1's layout is the revision's. Each round reports setup, hold at FF in both modes and the cells changed and moved (`build/eco/round1/round1.rpt`, `build/eco/round2/round2.rpt`). Sign-off runs the revision with `signoff/floro_vsu_eco.toml`, which holds the same limits, the 940 ps clock, a goal of a period of at most 0.94 ns (seen to fail on the base database: `fail period_ns: 0.98 (at most 0.94)`) and a frozen table against the base database. `make eco-round1-equiv` proves round 1's netlist equal to the synthesized one with the command's own check, `make eco-disturbance` compares the two databases cell by cell against the 3% and 1% caps, and `make eco-views` writes the revision's hand-off views.
 
 On the sixth pass's hand-finished layout, round 1 swapped 65 cells (22 registers) and took 940 ps from -18.2 ps (9 endpoints) to +5.6 ps, so round 2 had nothing to do. On the fourth pass with its hold stage, round 1 swapped 148 cells, 53 of them registers, and took 940 ps from -22.2 ps (17 endpoints) to +4.2 ps in the flow's extracted timing, with hold at FF +2.7 ps in both modes, so round 2 changed nothing. Round 2's sizing was tried on the fourth pass's earlier database, before round 1 took registers: on the extracted wires it took -19.7 to -14.5 ps in two passes, before legalization, and it was neither routed nor signed off. No round has added buffers, since none was needed once the registers took their twins.
 
