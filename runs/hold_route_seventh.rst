@@ -1,0 +1,83 @@
+Seventh pass: the hold stage's route in a session of its own
+==============================================================
+
+The seventh pass is ``make eco`` and then ``make signoff`` from an empty ``build/`` on a new machine, at commit fb8b4c0, whose flow is that of commit 4fb7b24. Every stage ran in this pass. It differs from the sixth pass (``status_shift_sixth.rst``) only in the post-route hold stage, in the routing-repair stage and in ECO round 2's routing.
+
+Cause and fix
+-------------
+
+On the sixth pass the hold stage's three routes ran in one OpenROAD session. The first stopped on DRT-1231, and the second and third both ended at the same 577 spacing markers between clock nets of the root rule and the rails, whether they routed the changed nets or the whole block. In the router's public source (``TritonRoute::initDesign``), the first ``detailed_route`` of a session reads the block into the router's own design, and a later call in the same session keeps that design and brings it up to date from the database (``drt::io::Parser::updateDesign``, present in the installed binary) instead of reading it again. The markers followed the session and not the nets, so the update appears to miss something that a fresh read gets right. What it misses was not traced.
+
+The stage now routes in a session of its own (``flow/route_again.tcl``), which reads the database from disk, destroys every wire and routes the whole block from its global routes. The incremental route of the changed nets alone is no longer used, because it stopped with DRT-1231 on the fourth, fifth and sixth passes, on scan-flop pins of nets that the repair had not touched. Hold is then checked in shift mode on the routed layout, also in a session of its own. ECO round 2 routes its changed nets the same way, and the routing-repair stage no longer runs the router's checker over the whole block, which reported 1,220 markers on the sixth pass's detailed route, a layout that sign-off's routing check passed.
+
+Stages
+------
+
+The stages up to detailed routing gave the sixth pass's figures again. The CI rehearsal (``.ci/run`` on a clone, niced) ran beside the first 35 minutes.
+
+================== =========================== =========================== =========
+stage              sixth pass                  seventh pass                seventh, time
+================== =========================== =========================== =========
+synthesis          102,651 cells               102,651 cells               3 min
+detailed placement +40.0 / 0.0 ps              +40.5 / +0.5 ps             19 min from the start
+tree stage         +38.0 / -2.0, FF +7.4       +38.0 / -2.0, FF +7.4       25 min
+global-route stage +18.0 / -22.0, FF +9.8      +18.0 / -22.0, FF +9.8      43 min
+detailed route     +21.8 / -18.2, FF -2.6      +21.8 / -18.2, FF -2.6      66 min
+hold stage         failed, 577 markers         +24.2 / -15.8, FF +7.1      77 min
+routing repair     stopped, 1,220 markers      table empty, unchanged      3 s
+finish             118,755 cells, SLVT 15.5%   118,794 cells, SLVT 15.5%   4 min
+ECO round 1        65 swaps, +5.6 at 940       77 swaps, +6.1 at 940       8 min
+================== =========================== =========================== =========
+
+Figures are WNS at 980 / 940 ps and hold at FF, from each stage's report (extracted from the detailed route on). The sixth pass's record gives +40.5 / +0.5 ps for the repair stage and +40.0 / 0.0 ps for detailed placement, where this pass's reports give the same two figures the other way round. The sixth pass's reports were not kept. The sixth pass's finish was run by hand on its detailed route.
+
+Hold stage
+----------
+
+``build/flow/reports/route_hold.rpt``::
+
+   mode func   hold at FF -2.3 ps (1 endpoint); 32 hold buffers, 4 turned to their row's orientation, none moved;
+               +7.0 ps estimated before routing (368 s)
+   mode shift  hold at FF -1.1 ps (1 endpoint); 7 hold buffers, none moved; +7.0 ps estimated (246 s)
+   routing, whole block
+     nets_without_wire 77
+     wires_destroyed 119458
+     drc_violations 0
+     unrouted_nets 0
+     peak_memory_mb 44149
+     route_runtime_s 3665
+   routed layout, shift mode   hold_wns_fast_ps 7.1, hold_failing_endpoints 0
+   final layout, func mode     980 ps: wns_ps 24.2, hold_wns_fast_ps 7.1; 940 ps: wns_ps -15.8, 7 endpoints
+
+The route in its own session converged as the detailed-route stage's did::
+
+   detailed-route stage  32,305  4,437  2,766  55  7  7  0
+   hold stage            32,680  4,280  2,842  68  2  2  0
+
+The root-rule markers of the sixth pass did not appear. The cause of DRT-1231 in the incremental route is still open, and the whole route costs an hour and 44 GB on 12 threads where an incremental route would cost minutes.
+
+ECO round 1
+-----------
+
+Round 1 swapped 77 cells to SLVT (21 of them registers) and moved none, which took 940 ps from -15.8 ps (7 endpoints) to +6.1 ps in the flow's extraction, with hold at FF +2.1 ps in both modes. Round 2 changed nothing, so round 1's layout is the revision's, and its new routing path was not exercised.
+
+Sign-off
+--------
+
+``signoff run signoff/floro_vsu.toml -j 6 --record`` and ``signoff run signoff/floro_vsu_eco.toml -j 6 --record`` ran side by side from ``make signoff`` (38 minutes) and ended::
+
+   SIGNOFF PASS floro_vsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS floro_vsu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+================== ======================= ======================= =======================
+figure             sixth pass, base        seventh pass, base      seventh pass, ECO
+================== ======================= ======================= =======================
+period             980 ps                  980 ps                  940 ps
+setup slack        +21.8 ps                +24.2 ps                +6.1 ps
+hold slack         -2.5 ps (FF)            +4.9 ps                 +2.8 ps
+IR drop, worst     n/r                     2.09% (VSS, 13.2 mV)    2.16% (VSS, 13.6 mV)
+power              146.1 mW                146.1 mW                151.0 mW
+routing check      pass                    pass                    pass
+================== ======================= ======================= =======================
+
+Both runs' figures are in ``runs/signoff.csv``. The routing check again noted ``nets with a non-default rule were held to the LEF's spacing, not to that rule's``, so the root rule's double spacing is checked only by the router's own count, which was 0 in both routes of this pass.

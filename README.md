@@ -68,7 +68,7 @@ The whole sign-off runs failed the crossings check because the status crossing's
 
 `make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), and places the new cells with every earlier cell locked, in their rows' orientation. The whole block is then routed again from its global routes in a session of its own (`flow/route_again.tcl`) and extracted, and hold is checked again in both modes on the routed layout. The stage fails on any router marker, an unrouted net or a hold miss.
 
-The route runs in a new session because the router keeps the design that it loaded for a session's first route and reloads only deleted cells for the next. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The cause of DRT-1231 is still open. A whole route takes about an hour and up to 47 GB on 12 threads.
+The route runs in a new session because the router keeps the design that it loaded for a session's first route and, for a later route in the same session, brings that design up to date from the database instead of reading it again. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The cause of DRT-1231 is still open. A whole route takes about an hour and up to 47 GB on 12 threads. On the seventh pass the stage added 32 hold buffers in func mode and 7 in shift mode, and its route in a session of its own ended with no marker after 61 minutes (44.1 GB), converging as the detailed-route stage's had (`runs/hold_route_seventh.rst`).
 
 ### Routing repair
 
