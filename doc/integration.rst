@@ -3,7 +3,7 @@ Floro-VSU integration notes
 
 ``floro_vsu`` is delivered as a hardened flat block of 255.15 x 184.68 um with 20 SRAM macros inside, one instance per core cluster. Two revisions are handed over, the base revision at 980 ps and the ECO revision at 940 ps. They have the same outline, pins, macros, power grid, clock tree and scan chains, so either can be placed without a floorplan change. The ECO revision comes with the record of its ECO rounds. Ports and their behaviour are specified in *Floro-VSU interface*, and clocks, budgets and floorplan in *Floro-VSU specification*.
 
-The figures below come from the fourth pass of the flow (commit 6585003, run record *Fourth pass to GDS*), completed by the post-route hold stage and the ECO rounds at commit e60228b (run record *Hold stage and ECO rounds on the fourth pass*) and by the routing-repair stage at commit ad8b1f4 (run record *Routing repair and release runs, fourth pass*), and from the sign-off runs of that layout. The repair changed one wire end of a scan-enable net by 7 nm and no timing figure below. Both revisions pass ``signoff run --release``; release 1.0 is commit b124655.
+The figures below come from the seventh pass of the flow, ``make eco`` and ``make signoff`` from an empty ``build/`` at commit fb8b4c0 (run record *Seventh pass: the hold stage's route in a session of its own*), and from the whole sign-off runs of both revisions, which gave ``SIGNOFF PASS``.
 
 Hand-off views
 --------------
@@ -43,11 +43,11 @@ Every input and output delay counts from the clock arrival at one register clock
 ===== ======== ======== ========
 clock SS       TT       FF
 ===== ======== ======== ========
-clk   308.3 ps 236.0 ps 197.4 ps
-pclk  76.7 ps  54.4 ps  42.6 ps
+clk   309.3 ps 236.7 ps 198.7 ps
+pclk  81.8 ps  57.9 ps  45.4 ps
 ===== ======== ======== ========
 
-These are the means of sign-off's clock check on the fourth pass; after the hold stage the run read 308.4 ps at SS in both revisions. The ECO revision keeps the tree and gives the same figures. The block's port registers lie within 12.7 ps of the mean at every corner.
+These are the means over every register of each clock in ``make clock-report`` on the seventh pass, the same in both revisions and both modes. Sign-off's clock check found the block's port registers within 17.1 ps of their own mean at every corner.
 
 ======================================================================== =========== ================ ================
 ports                                                                    clock       external maximum external minimum
@@ -62,7 +62,7 @@ every data port, shift mode                                              clk or 
 
 Chain 15 of the scan ports is timed on pclk, with 5.0 ns in func mode. In func mode each reset is bounded from its pin to the first synchronizer stage by one period of its own clock, with clock latency ignored, and has no hold check.
 
-A neighbour clocked earlier than the mean gives its paths into the block that much more time for setup and that much less for hold, and the reverse holds for its paths from the block. Hold on the inputs is the tight side. The post-route hold stage repaired the fourth pass's miss on scan_in[13] (3.9 ps at FF), and sign-off finds hold met on every input at every corner with the minimum input delay of 0, so a neighbour may be clocked earlier than the mean only by the hold slack that its paths keep.
+A neighbour clocked earlier than the mean gives its paths into the block that much more time for setup and that much less for hold, and the reverse holds for its paths from the block. Hold on the inputs is the tight side. Sign-off finds hold met on every input at every corner with the minimum input delay of 0, so a neighbour may be clocked earlier than the mean only by the hold slack that its paths keep.
 
 A top-level analysis that reads the Liberty models gets the block's latency from the models' arcs and needs none of these figures. They are needed to balance the top-level tree and to budget the neighbours against the SDC views.
 
@@ -90,7 +90,7 @@ VDD 25, 75, 125, 175, 225 um 25, 75, 125, 175 um 20
 VSS 50, 100, 150, 200 um     50, 100, 150 um     12
 === ======================== =================== =====
 
-Each bump must feed only the M9 straps of its own net under its pad. Sign-off's IR analysis takes exactly these feeds (``signoff/floro_vsu_bumps.toml``, written by ``make bump-sources``), and any other arrangement needs an analysis of its own. After the hold stage the worst rail's static drop inside the block was 2.04% (12.9 mV) at SS in the base revision and 2.11% (13.3 mV) in the ECO revision at 940 ps (on the fourth pass before it, 1.24% on VDD and 2.04% on VSS, and 1.28% and 2.11%), against the specification's 3% a rail. These figures are estimates, because the SRAM power is modelled and not characterized. The drop above the bump sites belongs to the top level and adds to the block's, so the two levels must share the 3%.
+Each bump must feed only the M9 straps of its own net under its pad. Sign-off's IR analysis takes exactly these feeds (``signoff/floro_vsu_bumps.toml``, written by ``make bump-sources``), and any other arrangement needs an analysis of its own. On the seventh pass the worst rail's static drop inside the block was 2.09% (13.2 mV, VSS) at SS in the base revision and 2.16% (13.6 mV) in the ECO revision at 940 ps (VDD 1.26% and 1.29%), against the specification's 3% a rail. These figures are estimates, because the SRAM power is modelled and not characterized. The drop above the bump sites belongs to the top level and adds to the block's, so the two levels must share the 3%.
 
 SRAM models
 -----------
@@ -102,8 +102,8 @@ The macros have a LEF abstract and no layout. The GDS holds empty cells named fa
 Not checked
 -----------
 
-- LVS at device level. The ASAP7 platform has no LVS rule deck and no CDL netlists of its cells, so the flow's LVS target has nothing to compare against. Sign-off's LVS check traced the metal and vias of the GDS to the cells' pins. It found no short, no open among 118,468 nets and a label on every one of the 453 ports, with the SRAMs as black boxes and no device extracted.
+- LVS at device level. The ASAP7 platform has no LVS rule deck and no CDL netlists of its cells, so the flow's LVS target has nothing to compare against. Sign-off's LVS check traced the metal and vias of the GDS to the cells' pins. On the seventh pass it found no short, no open among 119,617 nets and a label on every one of the 453 ports, with the SRAMs as black boxes and no device extracted.
 - Antennas. The ASAP7 technology LEF has no antenna rules, so neither the router nor sign-off checked them, and the abstract carries no antenna data for its pins.
-- DRC over the whole die. Sign-off's deck ran on 99 of the die's 494 windows and judges only the rule classes that a stock block does not break. No V1.S.2 marker remains on the fourth pass, whose router kept its vias 23 nm from the cells' own V1 cuts.
+- DRC over the whole die. Sign-off's deck ran on 99 of the die's 494 windows and judges only the rule classes that a stock block does not break. No V1.S.2 marker was found in the seventh pass's windows, whose router kept its vias 23 nm from the cells' own V1 cuts.
 - Parasitics by corner. One set of RC rules gives the SPEF, so the slow and fast corners see the same wire delays.
 - The Liberty models against flat timing. The models were compared with each other only (every clock-to-output and combinational arc is faster at FF than at SS), since no top level exists to compare them with.
