@@ -81,3 +81,28 @@ routing check      pass                    pass                    pass
 ================== ======================= ======================= =======================
 
 Both runs' figures are in ``runs/signoff.csv``. The routing check again noted ``nets with a non-default rule were held to the LEF's spacing, not to that rule's``, so the root rule's double spacing is checked only by the router's own count, which was 0 in both routes of this pass.
+
+Project's checks and views
+--------------------------
+
+After the sign-off runs, ``make signoff`` ran the project's checks and views (36 minutes) and ended without an error:
+
+================================ ==========================================================================
+check                            result
+================================ ==========================================================================
+clock report, base and ECO       pass in both, SS 284.4 to 332.9 ps (skew 48.5), TT 216.5 to 256.8 (40.3), FF 181.3 to 218.1 (36.8), every register clocked in both modes
+four-state reset simulation      pass, 1,987 clk and 193 pclk cycles
+tag check                        pass, 6 runs, widest candidate span 6 beats
+floorplan check                  pass, 46.4% at the floorplan, 16 chains of 1,021 to 1,022 flops and 17
+constraints check                both modes read cleanly before and after the tree
+scan shift simulation            pass, 2,071 bits through all 16 chains of the final base netlist
+Vt mix                           15.5% SLVT (base), 15.6% (ECO)
+utilization                      55.0% of the core, 46.0% of the standard-cell area, in both revisions
+ECO disturbance                  77 cells changed (0.06%), none moved
+ECO round 1 equivalence          pass (``--only equiv``)
+views                            both revisions written, Liberty at SS, TT and FF each in a session of its own
+================================ ==========================================================================
+
+The clock report gives the same figures to 0.1 ps in both revisions, so round 1's register swaps did not move the tree's arrivals. Its worst clock-tree slew is 82.6 ps at SS, at the input of the SRAM clock buffer ``clkbuf_sram_17``, where the constraints set no limit.
+
+Not run in this pass: ``signoff run --release``, and ECO round 2's routing, since round 1 left no endpoint failing.
