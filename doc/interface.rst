@@ -149,7 +149,7 @@ Result backpressure
     While result_ready is low the result beat is held. The output buffers take every result already in flight, and once every output credit is in use query_ready goes low. No query, result or credit is lost, and the flow resumes when result_ready rises.
 
 Reset of the core domain (rst_n)
-    The synchronized reset asserts at the second clk edge after the pin falls. A transfer at either of those two edges may complete on any clk port and is then discarded by the reset. An accepted query gets no result, and an accepted load beat may or may not be written. From the synchronized assertion until it is released, two clk edges after the pin rises, query_ready, axis_tready and result_valid are low. The core then starts in LOAD mode, not configured, with undefined table contents, and a load set is needed before queries. The rest of a packet cut by the reset is taken as a new packet, starting again at beat 0. It ends the load set if its tuser is 1, and when the cut packet had its table's length it is short and sets the load error. The load set must be sent again from its first packet, after a beat with tile_end if the rest ended the load set. The APB port keeps working. STATUS[3] reads 1, and a CTRL write completes at once and its dilation is delivered by the resend.
+    The synchronized reset asserts at the second clk edge after the pin falls. A transfer at either of those two edges may complete on any clk port and is then discarded by the reset. An accepted query gets no result, and an accepted load beat may or may not be written. From the synchronized assertion until it is released, two clk edges after the pin rises, query_ready, axis_tready and result_valid are low. The core then starts in LOAD mode, not configured, with undefined table contents, and a load set is needed before queries. The rest of a packet cut by the reset is taken as a new packet, starting again at beat 0. It ends the load set if its tuser is 1, and when the cut packet had its table's length it is short and sets the load error. The load set must be sent again from its first packet, after a beat with tile_end if the rest ended the load set. The APB port keeps working. STATUS[3] reads 1, and a CTRL write completes at once and its dilation is delivered by the resend. The resend's configuration arrives in the core between the third and the fifth pclk edge after rst_n rises, and query_ready rises at the edge given above for the end of the load set or at the first clk edge after that arrival, whichever is later.
 
 Reset of the APB domain (presetn)
     The synchronized reset asserts at the second pclk edge after the pin falls. An APB transfer completing at either of those edges is then discarded, and a write to CTRL is lost. From the synchronized assertion until two pclk edges after the pin rises, apb_pready is low. The registers return to their reset values and the default configuration (dilation 1) is sent to the core. From the time the core sees the APB reset until that configuration arrives, between the third and the fourth pclk edge after presetn rises, query_ready is low. Queries already accepted complete with their own dilation, results continue to flow, and loads are not affected.
