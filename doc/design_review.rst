@@ -90,7 +90,7 @@ The plan was reviewed before design work, independently of its writing and from 
    * - CR-3
      - An ICGx8DC needs 19 to 38 ps more enable setup than an ICGx4, and every gate is clocked ahead of its registers, so a gate's enable gets 70 to 90 ps less than a register endpoint. axis_tvalid into the load-beat register's gates keeps 283 ps at 940 ps.
      - medium
-     - None in this pass. The tree stage showed the cost: before repair 240 of 431 endpoints failing 940 ps were gate enables (73 of 228 with the fourth tree's settings), and setup repair took the stage to -9.6 ps at 940 ps with four endpoints left. ICGx4DC stays the fix if gate enables bind after routing.
+     - None. The tree stage showed the cost: before repair 240 of 431 endpoints failing 940 ps were gate enables (73 of 228 with the fourth tree's settings), and setup repair took the stage to -9.6 ps at 940 ps with four endpoints left. On the final layouts of the seventh pass the worst gate enable keeps 38.2 ps at 980 ps and 21.6 ps at 940 ps in the flow's extracted timing at SS, against 24.2 and 6.1 ps at the worst endpoint. ICGx4DC stays the fix if gate enables bind.
      - tree-stage and detailed-route reports at 940 ps, sign-off slack (gating checks) in both revisions
    * - CR-4
      - The port budget table subtracts only the external delay and the setup uncertainty, while the 5% derate on the clock path of a port register also takes 16.5 to 17.7 ps, so the AXI4-Stream input keeps about 418 ps at 980 ps, not 435.
@@ -100,7 +100,7 @@ The plan was reviewed before design work, independently of its writing and from 
    * - CR-5
      - Gated and ungated registers sit in two trees, so one port's registers can spread beyond 30 ps of their mean arrival: 128 gated result_data registers at 354 ps and an ungated result_valid at 320 ps put result_valid 33.7 ps from the mean.
      - medium
-     - None yet. Sign-off's clock check holds the registers of port paths to the window at every corner, on the routed layout. If it fails, the port's registers go onto one tree.
+     - None. Sign-off's clock check holds the registers of port paths to the window at every corner, on the routed layout. On both final layouts of the seventh pass the farthest of the 390 clk port registers is 17.1 ps from their mean at SS, against 49 ps at 980 ps and 47 ps at 940 ps. If it fails, the port's registers go onto one tree.
      - sign-off clocks check on both final layouts
    * - CR-6
      - Scan chains are stitched by placement across both trees, so a hop from an early ungated register to a late gated one fails hold at FF by about 21 ps, and shift hold is repaired only after routing.

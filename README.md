@@ -77,7 +77,6 @@ On the seventh pass, round 1 swapped 77 cells (21 registers) and took 940 ps fro
 - No `signoff run --release` was made on the seventh pass. Its sign-off is the two whole `--record` runs of `make signoff`.
 - Post-route hold stage. The cause of DRT-1231 in the incremental route is open, so the stage routes the whole block again, which costs an hour and 44 GB on 12 threads. What the router's update of its kept design misses, which left the sixth pass's later routes at 577 markers, was not traced. The head comment of `flow/route_again.tcl` says that the router reloads only deleted instances for a later route, while the installed router brings its kept design up to date from the database. The comment was left as it stands, so that the flow stays byte for byte the one that was signed off.
 - Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so the root rule's double spacing is checked only by the router's own count (0 markers in both routes of the seventh pass).
-- Review findings CR-3 (gate enable setup with ICGx8DC) and CR-5 (port registers split across the two trees) are still open in the design review's table. On the seventh pass the worst setup endpoint of neither revision is a gate enable, and sign-off's clocks check kept every port register within its window (worst 17.1 ps from the mean at SS, against 49 ps at 980 ps and 47 ps at 940 ps).
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database, and its routing in a session of its own has not run.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - `make tag-check` simulates the platform's fakeram models, which OR a write into the old word. Its runs load each table once, so they are not affected, but a run that reloads a table would be.
