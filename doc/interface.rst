@@ -143,7 +143,7 @@ A load against queries
     Loads and queries never overlap. In QUERY mode axis_tready is low and load beats wait, without limit. A beat with tile_end switches the core to LOAD mode, and query_ready stays low from the cycle after its acceptance. axis_tready rises at the first clk edge after the tile's last result is accepted or at the second after its tile_end beat is accepted, whichever is later. In LOAD mode query_ready is low and query beats wait. query_ready rises at the second clk edge after the acceptance of the tlast beat that ends the load set if that beat is a voxel beat or is dropped, at the third if it is an offset beat and at the fifth if it is a weight beat, provided the core holds a configuration. A load and a query offered in the same cycle are never both taken.
 
 APB writes during traffic
-    Each query beat uses the dilation in force in the core at its acceptance. A beat accepted after a CTRL write has completed uses the new value. For a beat accepted while the write is pending, the order is free, and it uses either the old or the new value. Two CTRL writes are delivered in order, because the second cannot start before the first completes. An error clear and a load error raised in the same period may be seen in either order.
+    Each query beat uses the dilation in force in the core at its acceptance. A beat accepted after a CTRL write has completed uses the new value. For a beat accepted while the write is pending, the order is free, and it uses either the old or the new value. Two CTRL writes are delivered in order, because the second cannot start before the first completes. A load error raised while a CTRL write with bit 8 is pending is either cleared by that write or kept, and the order is free.
 
 Result backpressure
     While result_ready is low the result beat is held. The output buffers take every result already in flight, and once every output credit is in use query_ready goes low. No query, result or credit is lost, and the flow resumes when result_ready rises.
