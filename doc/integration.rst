@@ -29,7 +29,7 @@ The views are read as follows:
 
 - The SDC views refer their port delays to register clock pins inside the block (``-reference_pin``), so they are read with the netlist view and not with a Liberty model.
 - The driving cell of every input is BUFx2_ASAP7_75t_R, so the corner's RVT INVBUF library must be read with the SDC.
-- The Liberty models are written from the functional constraints. Scan shift is timed at the top with the netlist, the SPEF and the shift SDC. The shift SDC holds the scan enable at 1 on the scan flops' SE pins and leaves the clock gates' test enables to the scan_en port, whose paths it times, because OpenSTA passes no clock edge through a gate whose test enable is held at 1.
+- The Liberty models are written from the functional constraints without their driving cells, so every input arc starts at the pin and the top adds the delay of its own driver. With the SDC's BUFx2 on the data inputs, the SS model's setup and hold arcs moved by 5 to 34 ps, the hold arcs to the optimistic side. Scan shift is timed at the top with the netlist, the SPEF and the shift SDC. The shift SDC holds the scan enable at 1 on the scan flops' SE pins and leaves the clock gates' test enables to the scan_en port, whose paths it times, because OpenSTA passes no clock edge through a gate whose test enable is held at 1.
 - The Liberty models have no supply pins and the netlist has no supply ports. VDD and VSS appear only in the LEF abstract and the GDS.
 - APB reads complete in the access cycle, so the models carry combinational arcs from apb_psel, apb_penable, apb_pwrite and apb_paddr to apb_prdata, apb_pready and apb_pslverr. With 4.0 ns outside on each side, such a path has what is left of the 10 ns period.
 

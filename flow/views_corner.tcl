@@ -71,23 +71,13 @@ read_verilog $netlist
 link_design $design
 
 # constraints and parasitics
-# The clock ports are left without a driving cell, because write_timing_model
-# adds the driver's delay to every arc of the model. The parasitics are read
-# after the constraints, which set the port loads, and any warning while either
-# is read fails the run.
-rename set_driving_cell constraints_set_driving_cell
-proc set_driving_cell {args} {
-  set data_ports [all_inputs -no_clocks]
-  set ports {}
-  foreach port [lindex $args end] {
-    if {$port in $data_ports} {
-      lappend ports $port
-    }
-  }
-  if {[llength $ports]} {
-    constraints_set_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
+# No port gets a driving cell. write_timing_model adds the driver's delay to the
+# input arcs of the model (5 to 34 ps on the setup, hold and combinational arcs
+# at SS), and the top times its own drivers into the ports, so that delay would
+# count twice and make the hold arcs optimistic. The parasitics are read after
+# the constraints, which set the port loads, and any warning while either is
+# read fails the run.
+proc set_driving_cell {args} {}
 foreach {command file} [list read_sdc $sdc read_spef $parasitics] {
   tee -quiet -variable log [list $command $file]
   puts $log

@@ -105,4 +105,31 @@ views                            both revisions written, Liberty at SS, TT and F
 
 The clock report gives the same figures to 0.1 ps in both revisions, so round 1's register swaps did not move the tree's arrivals. Its worst clock-tree slew is 82.6 ps at SS, at the input of the SRAM clock buffer ``clkbuf_sram_17``, where the constraints set no limit.
 
-Not run in this pass: ``signoff run --release``, and ECO round 2's routing, since round 1 left no endpoint failing.
+Release runs
+------------
+
+In a later session, on the same ``build/`` of this pass, ``signoff run signoff/floro_vsu.toml -j 6 --release`` and ``signoff run signoff/floro_vsu_eco.toml -j 6 --release`` ran side by side (40 minutes, each with its own ``--out``) and ended::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS floro_vsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS floro_vsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures are those of the ``--record`` runs above (setup +24.2 and +6.1 ps, hold +4.9 and +2.8 ps, power 146.07 and 150.98 mW), and the record check found all 20 of each revision's recorded figures within its bounds.
+
+Liberty views written again
+---------------------------
+
+The Liberty models had been written with the func SDC's driving cell (BUFx2_ASAP7_75t_R) on every data input, the clock ports excepted. ``write_timing_model`` adds that driver's delay to the model's input arcs, while a top level times its own driver into the port, so the delay counts twice. ``flow/views_corner.tcl`` now drops every driving cell, and ``make views eco-views`` wrote both revisions' views again. The arcs at the first table point moved as follows (old minus new, base revision, ps):
+
+====== =================== ==================== =======================
+corner setup, 216 arcs     hold, 214 arcs       combinational, 56 arcs
+====== =================== ==================== =======================
+SS     +5.4 to +34.2       -33.7 to -4.7        +12.4 to +24.7
+TT     +3.4 to +20.3       -20.0 to -2.9        +8.1 to +14.9
+FF     +2.3 to +12.7       -12.6 to -2.0        +5.8 to +9.7
+====== =================== ==================== =======================
+
+The old hold arcs were optimistic by these amounts, which a top level checking hold at FF would have taken from the block. The clock-to-output arcs (154) and the clock-tree arcs did not change. No top level exists to compare the new models with flat timing.
+
+Not run in this pass: ECO round 2's routing, since round 1 left no endpoint failing.
