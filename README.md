@@ -8,7 +8,7 @@ The picture is the seventh pass's base layout, drawn by the flow's final stage (
 
 ## Status
 
-**Both revisions of the seventh pass are signed off.** The seventh pass is `make eco` and then `make signoff` from an empty `build/` on one machine, at commit fb8b4c0, whose RTL, constraints, flow and sign-off configuration this commit keeps unchanged (later commits change only documents, run records and the pending list). Its whole sign-off runs (`--record`) ended `SIGNOFF PASS floro_vsu: 28 passed` for the base revision at 980 ps and `SIGNOFF PASS floro_vsu_eco: 29 passed` for the ECO revision at 940 ps, and the project's own checks in `make signoff` passed (`runs/hold_route_seventh.rst`). No `--release` run was made on this pass. The table gives the seventh pass's figures.
+**Both revisions of the seventh pass are signed off.** The seventh pass is `make eco` and then `make signoff` from an empty `build/` on one machine, at commit fb8b4c0, whose RTL, constraints, flow and sign-off configuration this commit keeps unchanged (later commits change only documents, run records, the pending list and the script of the Liberty views). Its whole sign-off runs (`--record`) ended `SIGNOFF PASS floro_vsu: 28 passed` for the base revision at 980 ps and `SIGNOFF PASS floro_vsu_eco: 29 passed` for the ECO revision at 940 ps, and the project's own checks in `make signoff` passed (`runs/hold_route_seventh.rst`). In a later session, `signoff run --release` on the same layouts ended `SIGNOFF PASS floro_vsu: 29 passed` and `SIGNOFF PASS floro_vsu_eco: 30 passed`, with every recorded figure within its bound. This is release 1.1. The table gives the seventh pass's figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,9 +48,11 @@ The picture is the seventh pass's base layout, drawn by the flow's final stage (
 
 The flow took 2 hours 34 minutes to detailed routing and 4 hours 11 minutes to the ECO revision, on 15 cores. The sixth pass (`runs/status_shift_sixth.rst`) ran the same stages to detailed routing with the same figures, and its hold stage failed because its later routes ran in the session of its first (see *Post-route hold stage*).
 
-### Release 1.0
+### Releases
 
-Release 1.0 is commit b124655, signed off by `signoff run --release` as `SIGNOFF PASS` for both revisions, with clock insertion at 355.4 ps at SS against 350 ps left open. Its layouts were built in parts across several sessions and machines, and that commit does not rebuild them (`runs/repair_release_fourth.rst`, `runs/rebuild_fifth.rst`). The routing-repair table entry that mended its one M3 corner-spacing marker runs at that commit, and the table is empty now.
+Release 1.1 is commit d0f3846, the seventh pass. Its layouts are built by `make eco` from that commit's files, whose flow up to the hand-off views is that of fb8b4c0, and both revisions passed `signoff run --release`. The Liberty views of both revisions were written again at d0f3846 without driving cells on the inputs (`runs/hold_route_seventh.rst`, section Liberty views written again).
+
+Release 1.0 was commit b124655, signed off by `signoff run --release` as `SIGNOFF PASS` for both revisions, with clock insertion at 355.4 ps at SS against 350 ps left open. Its layouts were built in parts across several sessions and machines, and that commit does not rebuild them (`runs/repair_release_fourth.rst`, `runs/rebuild_fifth.rst`). The routing-repair table entry that mended its one M3 corner-spacing marker runs at that commit, and the table is empty now.
 
 ### Post-route hold stage
 
@@ -74,13 +76,11 @@ On the seventh pass, round 1 swapped 77 cells (21 registers) and took 940 ps fro
 
 ## Open items
 
-- No `signoff run --release` was made on the seventh pass. Its sign-off is the two whole `--record` runs of `make signoff`.
 - Post-route hold stage. The cause of DRT-1231 in the incremental route is open, so the stage routes the whole block again, which costs an hour and 44 GB on 12 threads. What the router's update of its kept design misses, which left the sixth pass's later routes at 577 markers, was not traced. The head comment of `flow/route_again.tcl` says that the router reloads only deleted instances for a later route, while the installed router brings its kept design up to date from the database. The comment was left as it stands, so that the flow stays byte for byte the one that was signed off.
 - Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so the root rule's double spacing is checked only by the router's own count (0 markers in both routes of the seventh pass).
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database, and its routing in a session of its own has not run.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - `make tag-check` simulates the platform's fakeram models, which OR a write into the old word. Its runs load each table once, so they are not affected, but a run that reloads a table would be.
-- The Liberty views are written from an SDC that sets a driving cell on every input, the clock ports included, which may add the driver's delay to every arc of the model. Not examined.
 - The clock report reads a slew of up to 82.6 ps at SS on the clock tree's pins (the input of the SRAM clock buffer `clkbuf_sram_17`). The constraints set no clock-path slew limit, sign-off's clocks check reads 35.2 ps at the registers' clock pins against 60 ps at TT, and its electrical check passes, so no limit applies to it.
 - The design is about twice the plan's cell estimate. The specification's size section records the count by unit.
 
