@@ -1,11 +1,12 @@
 # detailed routing again on a routed database, in a session of its own
 # The router keeps the design that it loaded for the first detailed_route of a
-# session and reloads only deleted instances for the next one. On the sixth
-# pass the hold stage's second and third routes ran in the session of the
-# first, and both stopped at the same 577 markers between clock nets of the
-# root rule and the rails, where the detailed-route stage had routed the same
-# nets with the same rules and guides to none. Each route therefore runs in a
-# new session that reads the database from disk.
+# session and, for the next one, brings it up to date from the database
+# instead of reading it again. On the sixth pass the hold stage's second and
+# third routes ran in the session of the first, and both stopped at the same
+# 577 markers between clock nets of the root rule and the rails, where the
+# detailed-route stage had routed the same nets with the same rules and guides
+# to none. Each route therefore runs in a new session that reads the database
+# from disk.
 #
 # The incremental route of the nets without a wire stopped with DRT-1231
 # ("Pin ... does not have access point") on the fourth, fifth and sixth

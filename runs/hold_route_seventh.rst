@@ -132,4 +132,20 @@ FF     +2.3 to +12.7       -12.6 to -2.0        +5.8 to +9.7
 
 The old hold arcs were optimistic by these amounts, which a top level checking hold at FF would have taken from the block. The clock-to-output arcs (154) and the clock-tree arcs did not change. No top level exists to compare the new models with flat timing.
 
+Hold stage run again
+--------------------
+
+The head comment of ``flow/route_again.tcl`` said that the router reloads only deleted instances for a later route in a session. It now says that the router brings the design of its first route up to date from the database, as the installed router does. The script is an input of the hold stage and of ECO round 2's routing stage, so ``make eco`` ran both again on the same ``build/`` (79 minutes). The hold stage took 73 minutes (route 60 minutes, peak 44.1 GB on 12 threads) and wrote a database byte for byte equal to the first run's:
+
+============================== ================== ==================
+file                           first run          second run
+============================== ================== ==================
+``5_4_hold_func.odb``          99f842fb769ba431   99f842fb769ba431
+``5_4_hold_shift.odb``         ce0a0b365be17254   ce0a0b365be17254
+``5_4_hold.odb``               7ef22c111b3d61cd   7ef22c111b3d61cd
+``5_4_hold.spef``              differs in the ``*DATE`` line only
+============================== ================== ==================
+
+(first 16 hex digits of SHA-256). Every later stage of the base revision was then up to date. ECO round 2's routing stage found round 2 unchanged and copied round 1's files again, so the ECO revision's database, DEF, netlist and SPEF are equal to the first run's, and its GDS differs only in the structures' time stamps (716 bytes). The sign-off runs above therefore stand for the layouts that the current scripts build.
+
 Not run in this pass: ECO round 2's routing, since round 1 left no endpoint failing.

@@ -8,7 +8,7 @@ The picture is the seventh pass's base layout, drawn by the flow's final stage (
 
 ## Status
 
-**Both revisions of the seventh pass are signed off.** The seventh pass is `make eco` and then `make signoff` from an empty `build/` on one machine, at commit fb8b4c0, whose RTL, constraints, flow and sign-off configuration this commit keeps unchanged (later commits change only documents, run records, the pending list and the script of the Liberty views). Its whole sign-off runs (`--record`) ended `SIGNOFF PASS floro_vsu: 28 passed` for the base revision at 980 ps and `SIGNOFF PASS floro_vsu_eco: 29 passed` for the ECO revision at 940 ps, and the project's own checks in `make signoff` passed (`runs/hold_route_seventh.rst`). In a later session, `signoff run --release` on the same layouts ended `SIGNOFF PASS floro_vsu: 29 passed` and `SIGNOFF PASS floro_vsu_eco: 30 passed`, with every recorded figure within its bound. This is release 1.1. The table gives the seventh pass's figures.
+**Both revisions of the seventh pass are signed off.** The seventh pass is `make eco` and then `make signoff` from an empty `build/` on one machine, at commit fb8b4c0, whose RTL, constraints, flow and sign-off configuration this commit keeps unchanged (later commits change only documents, run records, the pending list, the script of the Liberty views and a comment in the hold stage's routing script, after which the hold stage and every later stage rebuilt the same databases). Its whole sign-off runs (`--record`) ended `SIGNOFF PASS floro_vsu: 28 passed` for the base revision at 980 ps and `SIGNOFF PASS floro_vsu_eco: 29 passed` for the ECO revision at 940 ps, and the project's own checks in `make signoff` passed (`runs/hold_route_seventh.rst`). In a later session, `signoff run --release` on the same layouts ended `SIGNOFF PASS floro_vsu: 29 passed` and `SIGNOFF PASS floro_vsu_eco: 30 passed`, with every recorded figure within its bound. This is release 1.1. The table gives the seventh pass's figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Release 1.0 was commit b124655, signed off by `signoff run --release` as `SIGNOF
 
 `make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), and places the new cells with every earlier cell locked, in their rows' orientation. The whole block is then routed again from its global routes in a session of its own (`flow/route_again.tcl`) and extracted, and hold is checked again in both modes on the routed layout. The stage fails on any router marker, an unrouted net or a hold miss.
 
-The route runs in a new session because the router keeps the design that it loaded for a session's first route and, for a later route in the same session, brings that design up to date from the database instead of reading it again. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The cause of DRT-1231 is still open. A whole route takes about an hour and up to 47 GB on 12 threads. On the seventh pass the stage added 32 hold buffers in func mode and 7 in shift mode, and its route in a session of its own ended with no marker after 61 minutes (44.1 GB), converging as the detailed-route stage's had (`runs/hold_route_seventh.rst`).
+The route runs in a new session because the router keeps the design that it loaded for a session's first route and, for a later route in the same session, brings that design up to date from the database instead of reading it again. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The cause of DRT-1231 is still open. A whole route takes about an hour and up to 47 GB on 12 threads. On the seventh pass the stage added 32 hold buffers in func mode and 7 in shift mode, and its route in a session of its own ended with no marker after 61 minutes (44.1 GB), converging as the detailed-route stage's had (`runs/hold_route_seventh.rst`). Run again on the same build folder after a change to a comment of `flow/route_again.tcl`, the stage wrote a byte-identical database, and so did every later stage.
 
 ### Routing repair
 
@@ -76,7 +76,7 @@ On the seventh pass, round 1 swapped 77 cells (21 registers) and took 940 ps fro
 
 ## Open items
 
-- Post-route hold stage. The cause of DRT-1231 in the incremental route is open, so the stage routes the whole block again, which costs an hour and 44 GB on 12 threads. What the router's update of its kept design misses, which left the sixth pass's later routes at 577 markers, was not traced. The head comment of `flow/route_again.tcl` says that the router reloads only deleted instances for a later route, while the installed router brings its kept design up to date from the database. The comment was left as it stands, so that the flow stays byte for byte the one that was signed off.
+- Post-route hold stage. The cause of DRT-1231 in the incremental route is open, so the stage routes the whole block again, which costs an hour and 44 GB on 12 threads. What the router's update of its kept design misses, which left the sixth pass's later routes at 577 markers, was not traced.
 - Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so the root rule's double spacing is checked only by the router's own count (0 markers in both routes of the seventh pass).
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database, and its routing in a session of its own has not run.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
