@@ -64,4 +64,4 @@ seventh rel., base  signoff    +24.2 / n/a    n/a        n/a      +4.9   n/a    
 seventh rel., ECO   signoff    n/a / +6.1     n/a        n/a      +2.8   n/a      pass  118,794
 =================== ========== ============== ========== ======== ====== ======== ===== =========
 
-Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The sign-off rows come from the ``signoff`` command itself, with its own extraction: the first on the second pass's final layout, the ECO trial on a Vt-swap round of that layout run with the ECO configuration (timing, frozen and equivalence only). The third pass starts again at the grid (doubled M8 and M9 straps), so it was placed again, and its repair stage adds the scan-enable tree. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst``, ``routing_first.rst``, ``signoff_first.rst``, ``clock_tree_third.rst``, ``routing_third.rst``, ``clock_tree_fourth.rst``, ``closure_fourth.rst``, ``hold_eco_fourth.rst``, ``repair_release_fourth.rst``, ``clock_tree_fifth.rst``, ``rebuild_fifth.rst``, ``status_shift_sixth.rst`` and ``hold_route_seventh.rst``. The hold-stage row is the fourth pass's layout after the post-route hold stage, and the ECO row below it is round 1 on that layout, with the registers of failing paths swapped to SLVT too. The fourth pass's hold column after detailed routing is read at 940 ps after the parasitics, as sign-off reads it. In sign-off rows the DRC column counts markers from the deck's sampled windows. The routing-repair row is the final layout after the repair stage, from ``finish.rpt``; its DRC column counts the router's checker's markers around the repaired wire. The release rows are ``signoff run --release`` on that layout and on its ECO revision. The fifth pass is the flow of this repository rebuilt from an empty ``build/`` with the fifth clock tree; its tree-stage cell count is read from the stage's database. The sixth pass is ``make signoff`` from an empty ``build/`` with the current status crossing and shift constraints (``status_shift_sixth.rst``); its hold stage failed with 577 markers left by its routes, and its detailed-route row is also the layout that was finished by hand, whose cell count is the finish stage's. Its ECO row is read at 940 ps, with the hold at FF that the base layout carries. The seventh pass is ``make eco`` and ``make signoff`` from an empty ``build/`` on a new machine, with the hold stage's route in a session of its own (``hold_route_seventh.rst``). Its hold-stage row is the final base layout, from ``route_hold.rpt``, and its ECO row is round 1 at 940 ps. Its release rows are ``signoff run --release`` on the final layouts of both revisions, run in a later session on the same ``build/``.
+Cell counts exclude tap cells. A count of failing endpoints marked n/r was not recorded by that run. The second pass is the committed flow from synthesis, rebuilt at commit 20007da; its detailed-placement row comes from ``build/flow/reports/detail_place.rpt``. The sign-off rows come from the ``signoff`` command itself, with its own extraction: the first on the second pass's final layout, the ECO trial on a Vt-swap round of that layout run with the ECO configuration (timing, frozen and equivalence only). The third pass starts again at the grid (doubled M8 and M9 straps), so it was placed again, and its repair stage adds the scan-enable tree. The records of these runs are in ``first_synthesis.rst``, ``trial_placement.rst``, ``clock_tree_trial.rst``, ``clock_tree_second.rst``, ``routing_first.rst``, ``signoff_first.rst``, ``clock_tree_third.rst``, ``routing_third.rst``, ``clock_tree_fourth.rst``, ``closure_fourth.rst``, ``hold_eco_fourth.rst``, ``repair_release_fourth.rst``, ``clock_tree_fifth.rst``, ``rebuild_fifth.rst``, ``status_shift_sixth.rst`` and ``hold_route_seventh.rst``. The hold-stage row is the fourth pass's layout after the post-route hold stage, and the ECO row below it is round 1 on that layout, with the registers of failing paths swapped to SLVT too. The fourth pass's hold column after detailed routing is read at 940 ps after the parasitics, as sign-off reads it. In sign-off rows the DRC column counts markers from the deck's sampled windows. The routing-repair row is the final layout after the repair stage, from ``finish.rpt``; its DRC column counts the router's checker's markers around the repaired wire. The release rows are ``signoff run --release`` on that layout and on its ECO revision. The fifth pass is the flow of this repository rebuilt from an empty ``build/`` with the fifth clock tree; its tree-stage cell count is read from the stage's database. The sixth pass is ``make signoff`` from an empty ``build/`` with the current status crossing and shift constraints (``status_shift_sixth.rst``); its hold stage failed with 577 markers left by its routes, and its detailed-route row is also the layout that was finished by hand, whose cell count is the finish stage's. Its ECO row is read at 940 ps, with the hold at FF that the base layout carries. The seventh pass is ``make eco`` and ``make signoff`` from an empty ``build/`` on a new machine, with the hold stage's route in a session of its own (``hold_route_seventh.rst``). Its hold-stage row is the final base layout, from ``route_hold.rpt``, and its ECO row is round 1 at 940 ps. Its release rows are ``signoff run --release`` on the final layouts of both revisions, run in a later session on the same ``build/``. ``incremental_route_probe.rst`` records two runs of the incremental route outside the flow, on the seventh pass's hold-stage and ECO databases, which found the cause of DRT-1231.
