@@ -32,11 +32,11 @@ The second run read ECO round 2's input (round 1's database, every net routed by
    [INFO DRT-0195] Start 2nd optimization iteration.
    [ERROR DRT-1231] Pin g_lane\[1\].u_collector/fifo_data\[3\]\[45\]$_DFFE_PP_/SI does not have access point
 
-The third pass shifts the workers' grid. The stop is of the same kind, on an SI pin whose geometry and wire were not examined. The markers are of the kind that the router's own checker reported on the sixth pass's detailed route (1,220), read back from a written database. The run took 38 minutes to its stop, against 16 minutes and 41.3 GB for the whole route's first pass on 12 threads.
+The third pass shifts the workers' grid. The stop is of the same kind, on an SI pin whose geometry and wire were not examined. The markers are of the kind that the router's own checker reported on the sixth pass's detailed route (1,220), read back from a written database. Its first pass took 2 h 15 min of CPU time (18 minutes on 8 threads) and peaked at 42.6 GB, against 2 h 59 min (16 minutes on 12 threads) and 41.3 GB for the first pass of the hold stage's whole route.
 
 Findings
 --------
 
 - The cause of DRT-1231 in the incremental route is a wire from an earlier route that ends on a pin across a worker boundary from all of that pin's access points. The SE and SI pins of SDFHx1, whose M2 bars span a micrometre, are the cases seen.
-- The incremental route gains no time or memory over the whole route, so the hold stage keeps the whole route.
+- The incremental route saved about a quarter of the first pass's CPU time and no memory, and it cannot be relied on to finish, so the hold stage keeps the whole route.
 - ECO round 2's routing, as ``eco/route.tcl`` calls it, stops with DRT-1231 on the seventh pass's ECO database even with nothing to route. If a round 2 is ever needed, its routing has to change first. A whole route from the guides, as in the hold stage, would also route the clock tree's nets again. Neither was done, since round 1 closes 940 ps.

@@ -58,7 +58,7 @@ Release 1.0 was commit b124655, signed off by `signoff run --release` as `SIGNOF
 
 `make final` runs a stage between detailed routing and the finish (`flow/route_hold.tcl`, `flow/route_hold_mode.tcl`). It reads the extracted parasitics, checks each mode's constraints with check_setup, repairs hold at FF with a 7 ps margin in func mode and then in shift mode (setup margin 40 ps at 980 ps), and places the new cells with every earlier cell locked, in their rows' orientation. The whole block is then routed again from its global routes in a session of its own (`flow/route_again.tcl`) and extracted, and hold is checked again in both modes on the routed layout. The stage fails on any router marker, an unrouted net or a hold miss.
 
-The route runs in a new session because the router keeps the design that it loaded for a session's first route and, for a later route in the same session, brings that design up to date from the database instead of reading it again. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The stop comes from a wire of the detailed route that ends on a pin across a boundary of the router's workers from every access point of that pin (an SDFHx1 SE pin, whose M2 bar spans a micrometre), and the incremental route, when it ran, took as long and as much memory as the whole route (`runs/incremental_route_probe.rst`). A whole route takes about an hour and up to 47 GB on 12 threads. On the seventh pass the stage added 32 hold buffers in func mode and 7 in shift mode, and its route in a session of its own ended with no marker after 61 minutes (44.1 GB), converging as the detailed-route stage's had (`runs/hold_route_seventh.rst`). Run again on the same build folder after a change to a comment of `flow/route_again.tcl`, the stage wrote a byte-identical database, and so did every later stage.
+The route runs in a new session because the router keeps the design that it loaded for a session's first route and, for a later route in the same session, brings that design up to date from the database instead of reading it again. On the sixth pass the stage's second and third routes ran in the session of the first, and both stopped at the same 577 spacing markers between clock nets of the root rule (double spacing) and the rails, where the detailed-route stage had routed the same nets with the same rules and guides to none. The block is routed whole because the incremental route of the changed nets alone stopped with DRT-1231 ("Pin ... does not have access point") on a scan flop's SE or SI pin on the fourth, fifth and sixth passes, on nets that the repair had not touched. The stop comes from a wire of the detailed route that ends on a pin across a boundary of the router's workers from every access point of that pin (an SDFHx1 SE pin, whose M2 bar spans a micrometre), and the incremental route, when it ran, saved about a quarter of a pass's CPU time and no memory (`runs/incremental_route_probe.rst`). A whole route takes about an hour and up to 47 GB on 12 threads. On the seventh pass the stage added 32 hold buffers in func mode and 7 in shift mode, and its route in a session of its own ended with no marker after 61 minutes (44.1 GB), converging as the detailed-route stage's had (`runs/hold_route_seventh.rst`). Run again on the same build folder after a change to a comment of `flow/route_again.tcl`, the stage wrote a byte-identical database, and so did every later stage.
 
 ### Routing repair
 
@@ -76,7 +76,7 @@ On the seventh pass, round 1 swapped 77 cells (21 registers) and took 940 ps fro
 
 ## Open items
 
-- Post-route hold stage. The stage routes the whole block again, which costs an hour and 44 GB on 12 threads. The incremental route stops with DRT-1231 on a pin that a worker holds through an earlier wire but without any of the pin's access points, and it gained no time or memory when it ran, so the stage keeps the whole route. What the router's update of its kept design misses, which left the sixth pass's later routes at 577 markers, was not traced.
+- Post-route hold stage. The stage routes the whole block again, which costs an hour and 44 GB on 12 threads. The incremental route stops with DRT-1231 on a pin that a worker holds through an earlier wire but without any of the pin's access points, and it saved little time and no memory when it ran, so the stage keeps the whole route. What the router's update of its kept design misses, which left the sixth pass's later routes at 577 markers, was not traced.
 - Sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so the root rule's double spacing is checked only by the router's own count (0 markers in both routes of the seventh pass).
 - Round 2 of the ECO revision (sizing, then routing) has run only up to its estimate, on an older database. Its routing, the incremental route in a session of its own, stopped with DRT-1231 when it was run outside the flow on the seventh pass's ECO database with nothing to route (`runs/incremental_route_probe.rst`), so a round 2 would need its routing changed first. A whole route from the guides would also route the clock tree's nets again.
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
