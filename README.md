@@ -82,6 +82,7 @@ On the seventh pass, round 1 swapped 77 cells (21 registers) and took 940 ps fro
 - Two mutants survive the sign-off command's mutant check, both in the arbiter's tag compare. Both are equivalent by argument (specification, section Arbitration), and the invariants they rest on are asserted by `make tag-check`, which fails on the stuck tag bit and on an arbiter that favours the younger beat. The second survivor stays equivalent while the tag-index invariant holds, so no run can tell it apart. The sign-off testbench may not reach inside the design, so the assertions live outside it.
 - `make tag-check` simulates the platform's fakeram models, which OR a write into the old word. Its runs load each table once, so they are not affected, but a run that reloads a table would be.
 - The clock report reads a slew of up to 82.6 ps at SS on the clock tree's pins (the input of the SRAM clock buffer `clkbuf_sram_17`). The constraints set no clock-path slew limit, sign-off's clocks check reads 35.2 ps at the registers' clock pins against 60 ps at TT, and its electrical check passes, so no limit applies to it.
+- The testbench's APB master acts at the rising pclk edge, so an access that a test posts at that same edge may start at that edge or at the next one, as the simulator orders the two processes. Only the test of STATUS reads across a core reset depends on the exact start, and it posts its reads half a pclk cycle away from an edge. Other tests can see their accesses start one pclk cycle late, which no check of theirs depends on.
 - The design is about twice the plan's cell estimate. The specification's size section records the count by unit.
 
 ## Layout of the repository
